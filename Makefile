@@ -4,16 +4,24 @@ LANES ?= 2
 RTL_DIR ?= rtl
 BUILD_DIR ?= build/sce
 SIGNOFF_OUT ?= build/signoff/sce.early
+SIGNOFF_FULL_OUT ?= build/signoff/sce
+PYTHON_EXE ?= python3
 
 RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/mbist.sdc
 STAGE_ENV := BUILD_DIR=$(BUILD_DIR) RTL_DIR=$(RTL_DIR) LANES=$(LANES) TMPDIR=/tmp
 
-.PHONY: synth floorplan place check-floorplan early clean test model-test bench-check FORCE
+.PHONY: synth floorplan global_place place cts route final gds check-floorplan early clean test model-test bench-check
+.PHONY: signoff signoff-scripts FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
+global_place: $(BUILD_DIR)/global_place.odb
 place: $(BUILD_DIR)/place.odb
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 
 # Each stage runs again only when the content of its inputs changes. A stage's .inputs
 # file holds a hash of those contents and is rewritten only when the hash differs.
@@ -29,8 +37,23 @@ $(BUILD_DIR)/synth.inputs: FORCE
 $(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/synth.v FORCE
 	$(call input_hash,$(BUILD_DIR)/synth.v flow/floorplan.tcl flow/settings.tcl)
 
-$(BUILD_DIR)/place.inputs: $(BUILD_DIR)/floorplan.odb FORCE
-	$(call input_hash,$(BUILD_DIR)/floorplan.odb flow/place.tcl flow/settings.tcl $(SDC))
+$(BUILD_DIR)/global_place.inputs: $(BUILD_DIR)/floorplan.odb FORCE
+	$(call input_hash,$(BUILD_DIR)/floorplan.odb flow/global_place.tcl flow/settings.tcl $(SDC))
+
+$(BUILD_DIR)/place.inputs: $(BUILD_DIR)/global_place.odb FORCE
+	$(call input_hash,$(BUILD_DIR)/global_place.odb flow/place.tcl flow/settings.tcl $(SDC))
+
+$(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place.odb FORCE
+	$(call input_hash,$(BUILD_DIR)/place.odb flow/cts.tcl flow/settings.tcl $(SDC))
+
+$(BUILD_DIR)/route.inputs: $(BUILD_DIR)/cts.odb FORCE
+	$(call input_hash,$(BUILD_DIR)/cts.odb flow/route.tcl flow/settings.tcl $(SDC))
+
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/route.odb FORCE
+	$(call input_hash,$(BUILD_DIR)/route.odb flow/final.tcl flow/settings.tcl $(SDC))
+
+$(BUILD_DIR)/gds.inputs: $(BUILD_DIR)/final.odb FORCE
+	$(call input_hash,$(BUILD_DIR)/final.def flow/gds.py)
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
 	$(STAGE_ENV) yosys -q -l $(BUILD_DIR)/synth.log -c flow/synth.tcl
@@ -38,8 +61,24 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.inputs
 	$(STAGE_ENV) openroad -no_init -exit -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl
 
+$(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.inputs
+	$(STAGE_ENV) openroad -no_init -exit -log $(BUILD_DIR)/global_place.log flow/global_place.tcl
+
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.inputs
 	$(STAGE_ENV) openroad -no_init -exit -log $(BUILD_DIR)/place.log flow/place.tcl
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs
+	$(STAGE_ENV) openroad -no_init -exit -log $(BUILD_DIR)/cts.log flow/cts.tcl
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs
+	$(STAGE_ENV) openroad -no_init -exit -log $(BUILD_DIR)/route.log flow/route.tcl
+
+# final.def, final.v, final_pg.v and final.spef come with final.odb
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs
+	$(STAGE_ENV) openroad -no_init -exit -log $(BUILD_DIR)/final.log flow/final.tcl
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.inputs
+	$(STAGE_ENV) $(PYTHON_EXE) flow/gds.py
 
 check-floorplan: $(BUILD_DIR)/place.odb
 	CHECK_ODB=$(BUILD_DIR)/place.odb LANES=$(LANES) openroad -no_init -exit scripts/check_floorplan.tcl
@@ -59,3 +98,16 @@ model-test:
 
 bench-check:
 	signoff run signoff/sce.toml -j 4 --only lock,design,bench,mutants --out build/signoff/sce.bench
+
+# Sign-off: a clean build to GDS, the command, then the project's own scripts. Both
+# parts run even when the first fails, and the target fails if either did.
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds
+	status=0; \
+	signoff run signoff/sce.toml -j 8 --out $(SIGNOFF_FULL_OUT) || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
+
+# The project's own sign-off scripts, each a prerequisite here
+signoff-scripts:

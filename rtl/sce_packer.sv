@@ -155,6 +155,8 @@ module sce_packer #(
   logic          order_valid;
   logic          strings_left;
   logic          issue_allowed;
+  logic          merge_valid;
+  logic          read_issued;
 
   // Compare the string count late to keep the count off the issue path. The stale cycles are
   // harmless, since no context holds a segment of a string past the count.
@@ -163,7 +165,10 @@ module sce_packer #(
   end
 
   assign strings_left = !(column_end_valid && index_reached);
-  assign issue_allowed = state == STATE_CODE && strings_left && queue_count != 2'd2;
+  // A read pushes two cycles after its grant, and of two reads in a row at most one fills a beat,
+  // so with one beat queued a read may issue only while no earlier read is about to push
+  assign issue_allowed = state == STATE_CODE && strings_left
+                         && (queue_count == 2'd0 || (queue_count == 2'd1 && !merge_valid));
 
   // Choose the store read or a lane write
   logic [LANES-1:0] write_request;
@@ -179,7 +184,7 @@ module sce_packer #(
   logic [7:0]       read_address;
 
   assign write_request = packer_busy ? line_valid : '0;
-  assign read_request = issue_allowed && order_valid && stored[string_context];
+  assign read_request = issue_allowed && order_valid && stored[string_context] && !read_issued;
 
   // Pick a lane, round robin
   always_comb begin
@@ -199,7 +204,7 @@ module sce_packer #(
   assign write_line = line_data[128*write_lane +: 128];
   assign read_address = store_row(string_context, read_row[string_context]);
 
-  // Drive the heap port
+  // Take the lane's line
   always_comb begin
     line_ready = '0;
     if (grant_write) begin
@@ -207,10 +212,24 @@ module sce_packer #(
     end
   end
 
-  assign heap_ce = grant_read || grant_write;
-  assign heap_we = grant_write;
-  assign heap_address = grant_read ? read_address : store_row(write_context, write_row[write_context]);
-  assign heap_wdata = write_line;
+  // Register the heap port, because the macro is reached through the builder's port mux
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      heap_ce <= 1'b0;
+      heap_we <= 1'b0;
+      read_issued <= 1'b0;
+    end else begin
+      heap_ce <= grant_read || grant_write;
+      heap_we <= grant_write;
+      read_issued <= grant_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    heap_address <= grant_read ? read_address : store_row(write_context, write_row[write_context]);
+    heap_wdata <= write_line;
+  end
 
   // Alternate the read with the writes, and the lanes among themselves
   always_ff @(posedge clk) begin
@@ -263,10 +282,17 @@ module sce_packer #(
     end
   end
 
-  // Move to the next string after its last segment
+  // Move to the next string a cycle after its last segment is read. No read issues in that
+  // cycle, so the head's context is settled by the next one.
   logic string_advance;
 
-  assign string_advance = grant_read && row_last[read_address];
+  always_ff @(posedge clk) begin
+    if (rst || build_done) begin
+      string_advance <= 1'b0;
+    end else begin
+      string_advance <= grant_read && row_last[read_address];
+    end
+  end
 
   // Keep the context of every string in input order, since any free context may take a string
 
@@ -294,31 +320,44 @@ module sce_packer #(
 
   assign order_space = order_count != 6'(ORDER_DEPTH);
   assign order_valid = order_count != '0;
-  assign string_context = order_context[order_read];
 
-  // Count strings a cycle behind the context, so that the carry chain starts at a flop
-  logic string_counted;
+  // Hold the head's context in a register, loaded from the entry that will be at the head next.
+  // An entry written in this cycle is taken from the write port.
+  logic [4:0]    order_next;
+  logic [CW-1:0] head_candidate;
+  logic [CW-1:0] next_candidate;
+
+  assign order_next = order_read + 5'd1;
+  assign head_candidate = string_assigned && order_write == order_read ? string_assigned_context
+                                                                       : order_context[order_read];
+  assign next_candidate = string_assigned && order_write == order_next ? string_assigned_context
+                                                                       : order_context[order_next];
 
   always_ff @(posedge clk) begin
     if (rst || build_done) begin
-      string_counted <= 1'b0;
+      string_context <= '0;
+    end else begin
+      string_context <= string_advance ? next_candidate : head_candidate;
+    end
+  end
+
+  // Count the strings sent
+  always_ff @(posedge clk) begin
+    if (rst || build_done) begin
       string_index <= '0;
     end else begin
-      string_counted <= string_advance;
-      if (string_counted) begin
+      if (string_advance) begin
         string_index <= string_index + 32'd1;
       end
     end
   end
 
   // Segment in flight
-  logic merge_valid;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       merge_valid <= 1'b0;
     end else begin
-      merge_valid <= grant_read;
+      merge_valid <= read_issued;
     end
   end
 
@@ -479,7 +518,7 @@ module sce_packer #(
           end
         end
         STATE_CODE: begin
-          if (!strings_left && !merge_valid) begin
+          if (!strings_left && !read_issued && !merge_valid) begin
             state <= STATE_FLUSH;
           end
         end
