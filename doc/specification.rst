@@ -288,11 +288,21 @@ Packer
 ~~~~~~
 
 The packer sends the TABLE record when the build is done, reading the symbol
-store four rows a beat. It then reads the segments of string 0 from context
-0's region, of string 1 from context 1's region, and so on, until it has
-sent as many strings as the END packet counted. It packs the segments into
-beats with a byte shifter, sends the last partial beat with ``m_axis_tlast``,
-and then the END record.
+store four rows a beat. It then reads the segments of the oldest string from
+the region of the context at the head of the order queue, and moves to the
+next entry once a segment with the end flag has been read, until it has sent
+as many strings as the END packet counted. It packs the segments into beats
+with a byte shifter, sends the last partial beat with ``m_axis_tlast``, and
+then the END record.
+
+The heap memory has one port, shared by the lanes' segment writes and the
+packer's reads, which alternate when both are waiting. The port is driven
+from registers, so a read's data reaches the shifter two cycles after the
+read is granted. The packer grants a read at most every other cycle, because
+the end flag of a read decides the next head context. A segment carries at
+most 16 bytes, so of two reads in a row at most one completes a beat. The
+packer therefore issues a read while its two-beat output queue is empty, or
+holds one beat with no read about to complete another.
 
 Floorplan
 ---------

@@ -351,6 +351,70 @@ def small():
     return column_beats(0x0A00, sample, strings), None
 
 
+def high_bytes(generator, length):
+    return bytes(generator.randrange(0x80, 0x100) for _ in range(length))
+
+
+def credit_stall():
+    generator = random.Random(1011)
+
+    # Build from ASCII text, which leaves no code for the bytes from 0x80 up, to escape every byte of the high strings
+    sample = text(generator, 1000)
+
+    # Keep the oldest string busy while every string behind it spends its 32 segment credits.
+    # Each of those has four bytes left after its 32nd segment, and its last segment must wait
+    # for a credit until the oldest string is done.
+    oldest = high_bytes(generator, 600)
+    behind = [high_bytes(generator, 244) for _ in range(7)]
+    strings = [oldest] + behind + text_strings(generator, 4, 8, 40)
+
+    def check(engine):
+        column = engine.columns[0]
+        escaped = all(token >= 256 for tokens in column.tokens[:8] for token in tokens)
+        require(escaped, "a byte of the high strings has a code")
+        sizes = [len(model.code_bytes(tokens)) for tokens in column.tokens[1:8]]
+        require(all(size == 32 * model.SEGMENT_BYTES + 8 for size in sizes),
+                f"code bytes of the strings behind the oldest: {sizes}")
+        return "seven strings of 32 full segments and one of 8 bytes wait behind an escaped string of 600 bytes"
+
+    return column_beats(0x0B00, sample, strings), check
+
+
+def ring_reuse():
+    generator = random.Random(1012)
+
+    # End the first column with ring beats that the lanes have given back but ingest has not yet
+    # retired. The strings behind a slow escaped string finish first, and their beats are retired
+    # only after the slow string has given back its own.
+    first_sample = b"a" * 2048
+    first_strings = [high_bytes(generator, 320)] + [b"a" * 1024] * 7
+
+    # Fill the ring again with a string that spans all of it and keeps its context busy, and
+    # queue enough strings behind it to rewrite the whole ring
+    short_strings = text_strings(generator, 60, 8, 64)
+    second_sample = b" ".join(short_strings)[:1500]
+    long_string = text(generator, model.STRING_LIMIT)
+    second_strings = [long_string] + text_strings(generator, 9, 960, 1024) + short_strings
+
+    beats = column_beats(0x0C01, first_sample, first_strings)
+    beats += column_beats(0x0C02, second_sample, second_strings)
+
+    def check(engine):
+        first, second = engine.columns
+        symbols = [first.table.symbols[code] for code in first.table.installed_codes()]
+        require(b"a" * 8 in symbols, "the first column has no eight-byte symbol of a")
+        lookups = [len(tokens) for tokens in first.tokens]
+        require(lookups[0] == 320 and all(count == 128 for count in lookups[1:]),
+                f"lookups of the first column's strings: {lookups}")
+        require(len(second.strings[0]) == model.STRING_LIMIT, "the second column's first string is short")
+        ring_beats = sum(-(-len(string) // model.BEAT_BYTES) for string in second.strings[1:10])
+        require(ring_beats >= 256, f"the strings behind the long one take {ring_beats} ring beats")
+        return (f"first column strings of {lookups[0]} and {lookups[1]} lookups, "
+                f"{ring_beats} ring beats behind the second column's long string")
+
+    return beats, check
+
+
 SETS = (
     ("workload", workload),
     ("long64", long64),
@@ -363,6 +427,8 @@ SETS = (
     ("columns", columns),
     ("errors", errors),
     ("small", small),
+    ("credit_stall", credit_stall),
+    ("ring_reuse", ring_reuse),
 )
 
 
