@@ -11,7 +11,7 @@ RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/mbist.sdc
 STAGE_ENV := BUILD_DIR=$(BUILD_DIR) RTL_DIR=$(RTL_DIR) LANES=$(LANES) TMPDIR=/tmp
 
-.PHONY: synth floorplan global_place place cts route final gds check-floorplan early clean test model-test bench-check
+.PHONY: synth floorplan global_place place mode-timing cts route final gds check-floorplan early clean test model-test bench-check
 .PHONY: signoff signoff-scripts FORCE
 
 synth: $(BUILD_DIR)/synth.v
@@ -80,24 +80,33 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.inputs
 	$(STAGE_ENV) $(PYTHON_EXE) flow/gds.py
 
-check-floorplan: $(BUILD_DIR)/place.odb
-	CHECK_ODB=$(BUILD_DIR)/place.odb LANES=$(LANES) openroad -no_init -exit scripts/check_floorplan.tcl
+check-floorplan: $(BUILD_DIR)/global_place.odb
+	CHECK_ODB=$(BUILD_DIR)/global_place.odb LANES=$(LANES) openroad -no_init -exit scripts/check_floorplan.tcl
 
-early: $(BUILD_DIR)/place.odb
-	signoff run signoff/sce.toml -j 4 --early $(BUILD_DIR)/place.odb --out $(SIGNOFF_OUT)
+early: $(BUILD_DIR)/global_place.odb
+	signoff run signoff/sce.toml -j 4 --early $(BUILD_DIR)/global_place.odb --out $(SIGNOFF_OUT)
+
+# Setup slack of every mode on the placed database
+mode-timing: $(BUILD_DIR)/place.odb
+	@for mode in func shift capture mbist; do \
+	  CHECK_ODB=$(BUILD_DIR)/place.odb MODE=$$mode openroad -no_init -exit scripts/mode_timing.tcl \
+	    > $(BUILD_DIR)/reports/mode_timing_$$mode.txt 2>&1 || exit 1; \
+	  grep '^mode' $(BUILD_DIR)/reports/mode_timing_$$mode.txt || exit 1; \
+	done
 
 clean:
 	rm -rf $(BUILD_DIR) $(SIGNOFF_OUT)
 
-# Continuous integration: the model's self-test, the bench on RTL with its mutants,
-# the flow through placement held to the floorplan targets, and the early sign-off
+# Continuous integration: the model's self-test, the bench on RTL with its mutants and
+# coverage, the flow through global placement held to the floorplan and scan targets,
+# and the early sign-off
 test: model-test bench-check check-floorplan early
 
 model-test:
 	python3 model/test_model.py
 
 bench-check:
-	signoff run signoff/sce.toml -j 4 --only lock,design,bench,mutants --out build/signoff/sce.bench
+	signoff run signoff/sce.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/sce.bench
 
 # Sign-off: a clean build to GDS, the command, then the project's own scripts. Both
 # parts run even when the first fails, and the target fails if either did.

@@ -215,13 +215,16 @@ Reset          Effect
                Hold ``tms`` at 1 for at least one ``tck`` rising edge on each side of the release,
                so that the TAP stays in Test-Logic-Reset. ``trst_n`` must be low at power-up.
                Minimum length: 10 ns (no clock is needed).
-Both           Each acts as above; the memory clear starts when both are released.
+Both           Each acts as above. The memory clear follows the release of ``rst_n`` and does
+               not wait for ``trst_n``, which holds the MBIST select low while it is asserted.
 =============  ==================================================================================
 
 Neither stream accepts or sends a transfer while the logic behind it is in
 reset: ``s_axis_tready`` and ``m_axis_tvalid`` are low from the second
 ``clk`` edge after ``rst_n`` falls, or after the MBIST select is set, until the
-clear has ended.
+clear has ended. ``m_axis_tlast`` and ``m_axis_tuser`` are 0 whenever
+``m_axis_tvalid`` is low, while ``m_axis_tdata`` and ``m_axis_tkeep`` are
+undefined until the first beat is sent.
 
 TAP
 ---

@@ -83,4 +83,22 @@ if {[regexp {[A-Za-z]} $setup_log]} {
 
 # Global placement, timing-driven
 global_placement -timing_driven -density 0.60
+
+# Check the grid, and that every cell has its supply pins on it. Cells are not on rows yet,
+# so the grid is checked as at the floorplan.
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+set unsupplied 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unsupplied
+    }
+  }
+}
+if {$unsupplied > 0} {
+  error "global_place: $unsupplied supply pins are not connected"
+}
 write_db $build_dir/global_place.odb

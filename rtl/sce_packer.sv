@@ -92,6 +92,13 @@ module sce_packer #(
   // The queue has two entries, m_axis and one behind it, because a segment read is still in flight
   // when the next one is issued. The reset term drops m_axis_tvalid in the first reset cycle.
   assign m_axis_tvalid = output_valid && !rst;
+
+  // Hold the record type and last flag at 0 with no beat, so that they are never unknown
+  logic [1:0] head_user;
+  logic       head_last;
+
+  assign m_axis_tuser = m_axis_tvalid ? head_user : RECORD_TABLE;
+  assign m_axis_tlast = m_axis_tvalid && head_last;
   assign take = m_axis_tvalid && m_axis_tready;
   assign head_load = !output_valid || take;
   assign queue_count = {1'b0, output_valid} + {1'b0, skid_valid};
@@ -115,13 +122,13 @@ module sce_packer #(
     if (head_load && skid_valid) begin
       m_axis_tdata <= skid_data;
       m_axis_tkeep <= skid_keep;
-      m_axis_tuser <= skid_user;
-      m_axis_tlast <= skid_last;
+      head_user <= skid_user;
+      head_last <= skid_last;
     end else if (head_load && push) begin
       m_axis_tdata <= push_data;
       m_axis_tkeep <= push_keep;
-      m_axis_tuser <= push_user;
-      m_axis_tlast <= push_last;
+      head_user <= push_user;
+      head_last <= push_last;
     end
     if (push && (skid_valid || !head_load)) begin
       skid_data <= push_data;

@@ -89,3 +89,23 @@ DRC and hold columns are empty.
      - not run
      - 49.1% placed, 51.8% with the tree share
      - ``p2_utilization.rst``
+   * - B4 bench, mutants, coverage
+     - ``3ed1c92``
+     - RTL bench, 27 of 30 mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``b4_mutants.rst``
+   * - P4 placement with setup repair
+     - between ``59bfc62`` and ``8a3b904``
+     - global and detailed placement
+     - +11.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 97,462 cells placed
+     - ``p4_registered_heap_port.rst``
