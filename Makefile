@@ -11,7 +11,7 @@ RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/mbist.sdc
 STAGE_ENV := BUILD_DIR=$(BUILD_DIR) RTL_DIR=$(RTL_DIR) LANES=$(LANES) TMPDIR=/tmp
 
-.PHONY: synth floorplan global_place place mode-timing cts route final gds check-floorplan early clean test model-test bench-check
+.PHONY: synth floorplan global_place place mode-timing check-chains cts route final gds check-floorplan early clean test model-test bench-check
 .PHONY: signoff signoff-scripts FORCE
 
 synth: $(BUILD_DIR)/synth.v
@@ -38,7 +38,7 @@ $(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/synth.v FORCE
 	$(call input_hash,$(BUILD_DIR)/synth.v flow/floorplan.tcl flow/settings.tcl)
 
 $(BUILD_DIR)/global_place.inputs: $(BUILD_DIR)/floorplan.odb FORCE
-	$(call input_hash,$(BUILD_DIR)/floorplan.odb flow/global_place.tcl flow/settings.tcl $(SDC))
+	$(call input_hash,$(BUILD_DIR)/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/settings.tcl $(SDC))
 
 $(BUILD_DIR)/place.inputs: $(BUILD_DIR)/global_place.odb FORCE
 	$(call input_hash,$(BUILD_DIR)/global_place.odb flow/place.tcl flow/settings.tcl $(SDC))
@@ -83,6 +83,10 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.inputs
 check-floorplan: $(BUILD_DIR)/global_place.odb
 	CHECK_ODB=$(BUILD_DIR)/global_place.odb LANES=$(LANES) openroad -no_init -exit scripts/check_floorplan.tcl
 
+check-chains: $(BUILD_DIR)/global_place.odb
+	CHECK_ODB=$(BUILD_DIR)/global_place.odb CHAIN_FILE=$(BUILD_DIR)/reports/scan_chains.txt \
+	  openroad -no_init -exit scripts/check_chains.tcl
+
 early: $(BUILD_DIR)/global_place.odb
 	signoff run signoff/sce.toml -j 4 --early $(BUILD_DIR)/global_place.odb --out $(SIGNOFF_OUT)
 
@@ -100,7 +104,8 @@ clean:
 # Continuous integration: the model's self-test, the bench on RTL with its mutants and
 # coverage, the flow through global placement held to the floorplan and scan targets,
 # and the early sign-off
-test: model-test bench-check check-floorplan early
+test:
+	$(MAKE) -j 2 --output-sync=target model-test bench-check check-floorplan check-chains early
 
 model-test:
 	python3 model/test_model.py

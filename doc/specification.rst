@@ -409,6 +409,16 @@ latch sits wherever a chain passes between ``clk`` and ``tck``, or between two
 clock-gate branches. No chain ends on a synchroniser's first stage. In shift,
 the SRAM wrappers hold chip enable low.
 
+The chains are cut into sixteen strips of equal flop count from west to east,
+and each chain runs up its strip and back down in bands, grouped by clock
+branch within a band. A lockup latch (``DLLx1``) takes the launching flop's
+clock and is open while it is low, so the next flop captures the value held
+since the launching edge for any skew under half a period. Each chain's
+``scan_in`` and ``scan_out`` ports are moved along the south edge to face its
+end flops. The ``SDFH`` scan flops shift from ``QN``, so the data inverts at
+every flop and not at a latch. The flow writes the chain order, flop by flop,
+to ``reports/scan_chains.txt`` for the tester.
+
 MBIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up
 r0) on all ten macros in parallel, with all-zero and all-one words. Each
 SRAM wrapper compares the word it read with the expected one and reports a

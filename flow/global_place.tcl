@@ -82,7 +82,7 @@ if {[regexp {[A-Za-z]} $setup_log]} {
 }
 
 # Global placement, timing-driven
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -density $placement_density
 
 # Check the grid, and that every cell has its supply pins on it. Cells are not on rows yet,
 # so the grid is checked as at the floorplan.
@@ -101,4 +101,8 @@ foreach inst [$block getInsts] {
 if {$unsupplied > 0} {
   error "global_place: $unsupplied supply pins are not connected"
 }
+
+# Scan chains in placement order
+set dbu [$block getDbUnitsPerMicron]
+source [file dirname [info script]]/scan_stitch.tcl
 write_db $build_dir/global_place.odb

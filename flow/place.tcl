@@ -12,49 +12,6 @@ read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use [get_lib_cells $dont_use_cells]
 set dbu [$block getDbUnitsPerMicron]
-set tie_net [$block findNet scan_tie_low]
-set tie [$block findInst scan_tie_low]
-
-# Share out the scan input tie until the chains replace it: one tie cell for at most
-# 32 inputs that lie within 10 um of each other in a 5 um band
-set dbu [$block getDbUnitsPerMicron]
-set loads {}
-foreach iterm [$tie_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    continue
-  }
-  set box [[$iterm getInst] getBBox]
-  lappend loads [list [expr {[$box yMin] / (5 * $dbu)}] [$box xMin] [$box yMin] $iterm]
-}
-set groups {}
-set group {}
-foreach load [lsort -integer -index 0 [lsort -integer -index 1 $loads]] {
-  if {[llength $group] == 32 || ([llength $group] > 0 && ([lindex $load 0] != [lindex $group 0 0]
-      || [lindex $load 1] - [lindex $group 0 1] > 10 * $dbu))} {
-    lappend groups $group
-    set group {}
-  }
-  lappend group $load
-}
-lappend groups $group
-set index 0
-foreach group $groups {
-  set net [odb::dbNet_create $block scan_tie_low_$index]
-  set cell [odb::dbInst_create $block [$db findMaster $tie_low_cell] scan_tie_low_$index]
-  [$cell findITerm L] connect $net
-  $cell setLocation [lindex $group 0 1] [lindex $group 0 2]
-  $cell setPlacementStatus PLACED
-  foreach load $group {
-    set iterm [lindex $load 3]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  incr index
-}
-puts "place: $index tie cells for [llength $loads] scan inputs"
-odb::dbInst_destroy $tie
-odb::dbNet_destroy $tie_net
-global_connect
 
 # Port buffers and electrical repair. Both skip a net held constant by case analysis,
 # so scan_en is freed for them: its tree reaches every scan flop and needs buffering too.

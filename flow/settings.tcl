@@ -89,6 +89,10 @@ lappend macro_row {u_builder.u_pair_table.u_macro MY} {u_builder.u_heap.u_macro 
 lappend macro_row {u_builder.u_symbol_store.u_macro MY} {u_builder.u_single_count.u_macro R0}
 set macro_halo 2.0
 
+# Global placement target density. At 0.60 the placer left the south band empty, and
+# scan port hops reached 43 um (run P7), against 36 um at 0.50 (run P8).
+set placement_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.50}]
+
 # Port sides
 set port_sides {
   {s_axis_* left}

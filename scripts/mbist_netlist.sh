@@ -51,7 +51,7 @@ build() {
   rm -rf "$out/$name"
   if ! verilator --binary -j 4 --timing --top-module mbist_tb -Wno-fatal -Wno-lint -Wno-style \
       --x-assign unique --x-initial unique -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-      -Mdir "$out/$name" "$out/cells/cells.v" "$repo"/tb/models/*.sv "$repo/tb/netlist/fakeram_stuck.sv" \
+      -I"$repo/tb" -Mdir "$out/$name" "$out/cells/cells.v" "$repo"/tb/models/*.sv "$repo/tb/netlist/fakeram_stuck.sv" \
       "$repo/tb/netlist/mbist_tb.sv" "$design" > "$out/$name.build.log" 2>&1; then
     tail -20 "$out/$name.build.log" >&2
     echo "mbist_netlist: FAIL build of $name, see $out/$name.build.log" >&2

@@ -1,0 +1,517 @@
+# Scan chain check
+set chain_count 16
+set length_spread 0.02
+set max_hop 30.0
+set failures 0
+
+# Items listed as open misses in signoff/pending, under the key chains_ITEM. A listed item
+# that fails is reported as open; a listed item that passes fails, since its row must go.
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+set open_items {}
+set handle [open $pending_file]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^chains_(\w+)\s} $line -> item]} {
+    lappend open_items $item
+  }
+}
+close $handle
+
+proc report {name passed detail} {
+  global failures open_items
+  set listed [expr {$name in $open_items}]
+  if {$passed && $listed} {
+    puts [format "%-5s %-16s %s (listed in signoff/pending as chains_%s, but met)" FAIL $name $detail $name]
+    incr failures
+  } elseif {$passed} {
+    puts [format "%-5s %-16s %s" PASS $name $detail]
+  } elseif {$listed} {
+    puts [format "%-5s %-16s %s (listed in signoff/pending as chains_%s)" OPEN $name $detail $name]
+  } else {
+    puts [format "%-5s %-16s %s" FAIL $name $detail]
+    incr failures
+  }
+}
+
+proc pin_location {iterm} {
+  return [lrange [$iterm getAvgXY] 1 2]
+}
+
+proc port_location {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {from to} {
+  return [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) \
+    / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# Root port and top-level clock gate of a clock net, traced back through buffers and gates
+proc clock_branch {net} {
+  global branch_of_net
+  set key [expr {$net eq "NULL" ? "NULL" : [$net getName]}]
+  if {[info exists branch_of_net($key)]} {
+    return $branch_of_net($key)
+  }
+  set gate ""
+  set branch ""
+  for {set depth 0} {$depth < 64 && $branch eq ""} {incr depth} {
+    if {$net eq "NULL"} {
+      set branch unclocked
+      break
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set branch [string trim "[$bterm getName] $gate"]
+      }
+    }
+    if {$branch ne ""} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set branch undriven
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gate [$inst getName]
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      set branch "driven by [$inst getName]"
+    }
+  }
+  if {$branch eq ""} {
+    set branch "too deep"
+  }
+  set branch_of_net($key) $branch
+  return $branch
+}
+
+# Instance that drives a data net, looking through buffers, inverters and scan muxes
+proc data_source {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {[$net getBTermCount] > 0} {
+      return port
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[$inst findITerm B2] ne "NULL" && [from_port [[$inst findITerm B2] getNet] scan_en]} {
+      set net [[$inst findITerm A1] getNet]
+    } else {
+      return $inst
+    }
+  }
+  return ""
+}
+
+# Whether a net comes from a port through buffers alone
+proc from_port {net port} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Scan inputs and output ports reached from a net through buffers
+proc scan_sinks {net} {
+  global element_of_input
+  set sinks {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend sinks [list port $bterm]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[info exists element_of_input($key)]} {
+          lappend sinks [list element $element_of_input($key) $iterm]
+        } elseif {[is_buffer [$iterm getInst]]} {
+          set output [[$iterm getInst] findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+proc run_checks {} {
+  global chain_count length_spread max_hop failures element_of_input
+  if {![info exists ::env(CHECK_ODB)] || ![info exists ::env(CHAIN_FILE)]} {
+    error "CHECK_ODB and CHAIN_FILE must name the placed database and the chain file"
+  }
+  set database $::env(CHECK_ODB)
+  set chain_file $::env(CHAIN_FILE)
+  foreach path [list $database $chain_file] {
+    if {![file readable $path]} {
+      error "$path cannot be read"
+    }
+  }
+  puts "check_chains: reading $database"
+  read_db $database
+  set block [ord::get_db_block]
+
+  # Collect the scan elements and their scan inputs
+  set unscanned {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[string match SDF* $master]} {
+      set element_of_input($name/SI) $name
+      set kind($name) flop
+      set input($name) [$inst findITerm SI]
+      set output($name) [$inst findITerm QN]
+    } elseif {[string match DFFASRHQN* $master]} {
+      set driver [[[$inst findITerm D] getNet] getFirstOutput]
+      set mux [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+      if {$mux eq "NULL" || [$mux findITerm B1] eq "NULL" || ![from_port [[$mux findITerm B2] getNet] scan_en]} {
+        lappend unscanned $name
+        continue
+      }
+      set element_of_input([$mux getName]/B1) $name
+      set kind($name) muxed
+      set input($name) [$mux findITerm B1]
+      set output($name) [$inst findITerm QN]
+    } elseif {[string match DLL* $master]} {
+      set element_of_input($name/D) $name
+      set kind($name) lockup
+      set input($name) [$inst findITerm D]
+      set output($name) [$inst findITerm Q]
+    } elseif {[regexp {^(DFF|DHL|SDF)} $master]} {
+      lappend unscanned $name
+      continue
+    } else {
+      continue
+    }
+    set instance($name) $inst
+    set domain($name) [clock_branch [[$inst findITerm CLK] getNet]]
+  }
+  set flops {}
+  set lockups {}
+  foreach name [array names kind] {
+    if {$kind($name) eq "lockup"} {
+      lappend lockups $name
+    } else {
+      lappend flops $name
+    }
+  }
+  report flops [expr {[llength $unscanned] == 0}] \
+    "[llength $flops] scan flops, [llength $lockups] lockup latches, [llength $unscanned] flops without scan[expr {[llength $unscanned] ? " ([lrange $unscanned 0 4])" : ""}]"
+  set unclocked {}
+  foreach name [array names domain] {
+    if {[regexp {^(unclocked|undriven|driven by|too deep)} $domain($name)]} {
+      lappend unclocked "$name ($domain($name))"
+    }
+  }
+  report clocks [expr {[llength $unclocked] == 0}] "[llength $unclocked] elements without a traced clock[expr {[llength $unclocked] ? ": [lrange $unclocked 0 4]" : ""}]"
+
+  # Trace every chain from its scan_in port
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} {
+      incr ports
+    }
+  }
+  report ports [expr {$ports == $chain_count}] "$ports scan_in ports, $chain_count chains specified"
+  set traced {}
+  set trace_faults {}
+  set visits [dict create]
+  for {set chain 0} {$chain < $ports} {incr chain} {
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set net [$in_port getNet]
+    set from [port_location $in_port]
+    set members {}
+    set hops {}
+    set ending ""
+    for {set step 0} {$step <= [array size kind] && $net ne "NULL"} {incr step} {
+      set sinks [scan_sinks $net]
+      if {[llength $sinks] != 1} {
+        set ending "[llength $sinks] scan loads on net [$net getName]"
+        break
+      }
+      lassign [lindex $sinks 0] type target pin
+      if {$type eq "port"} {
+        lappend hops [distance $from [port_location $target]]
+        set ending [$target getName]
+        break
+      }
+      if {[dict exists $visits $target]} {
+        set ending "$target reached again"
+        break
+      }
+      dict set visits $target $chain
+      lappend members $target
+      lappend hops [distance $from [pin_location $pin]]
+      set from [pin_location $output($target)]
+      set net [$output($target) getNet]
+    }
+    if {$ending ne "scan_out\[$chain\]"} {
+      lappend trace_faults "chain $chain: [expr {$ending eq "" ? "ends on an open output" : $ending}]"
+    }
+    lappend traced [list $members $hops]
+  }
+  report trace [expr {[llength $trace_faults] == 0}] \
+    "[llength $traced] chains traced from scan_in to scan_out[expr {[llength $trace_faults] ? ", [join [lrange $trace_faults 0 3] {; }]" : ""}]"
+
+  # Check that every scan flop and latch is on a chain once
+  set missed 0
+  foreach name [array names kind] {
+    if {![dict exists $visits $name]} {
+      incr missed
+    }
+  }
+  report coverage [expr {$missed == 0}] "[dict size $visits] of [array size kind] scan flops and latches on a chain, $missed off every chain"
+
+  # Count the lengths in flops
+  set lengths {}
+  foreach chain $traced {
+    set length 0
+    foreach name [lindex $chain 0] {
+      if {$kind($name) ne "lockup"} {
+        incr length
+      }
+    }
+    lappend lengths $length
+  }
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set spread [expr {$shortest > 0 ? ($longest - $shortest) / double($shortest) : 1.0}]
+  report lengths [expr {$shortest > 0 && $spread <= $length_spread}] \
+    [format "%d to %d flops, %.2f %% apart (limit %.0f %%)" $shortest $longest [expr {100 * $spread}] [expr {100 * $length_spread}]]
+
+  # Measure the hops from each driving pin to the next scan input, and from and to the ports
+  set worst 0.0
+  set worst_at ""
+  set over 0
+  set port_worst 0.0
+  set port_worst_at ""
+  set port_over {}
+  for {set index 0} {$index < [llength $traced]} {incr index} {
+    lassign [lindex $traced $index] members hops
+    set last [expr {[llength $hops] - 1}]
+    for {set position 0} {$position <= $last} {incr position} {
+      set hop [lindex $hops $position]
+      if {$position == 0 || $position == $last} {
+        set port [expr {$position == 0 ? "scan_in\[$index\]" : "scan_out\[$index\]"}]
+        if {$hop > $max_hop} {
+          lappend port_over [format "%s %.1f" $port $hop]
+        }
+        if {$hop > $port_worst} {
+          set port_worst $hop
+          set port_worst_at $port
+        }
+        continue
+      }
+      if {$hop > $max_hop} {
+        incr over
+      }
+      if {$hop > $worst} {
+        set worst $hop
+        set worst_at "chain $index into [lindex $members $position]"
+      }
+    }
+  }
+  report hops [expr {$over == 0 && $worst > 0}] [format "longest %.1f um (%s), %d over %.0f um" $worst $worst_at $over $max_hop]
+  report port_hops [expr {[llength $port_over] == 0 && $port_worst > 0}] \
+    [format "longest %.1f um (%s), %d over %.0f um%s" $port_worst $port_worst_at [llength $port_over] $max_hop \
+      [expr {[llength $port_over] ? " ([join $port_over {, }] um)" : ""}]]
+
+  # Look for a lockup latch on the launching clock at every change of clock branch
+  set missing {}
+  set wrong_clock {}
+  set needless 0
+  set passes 0
+  for {set index 0} {$index < [llength $traced]} {incr index} {
+    set previous ""
+    set latches {}
+    foreach name [lindex $traced $index 0] {
+      if {$kind($name) eq "lockup"} {
+        lappend latches $name
+        continue
+      }
+      if {$previous ne ""} {
+        if {$domain($previous) ne $domain($name)} {
+          incr passes
+          if {[llength $latches] == 0} {
+            lappend missing "chain $index: $previous to $name"
+          } elseif {$domain([lindex $latches 0]) ne $domain($previous)} {
+            lappend wrong_clock "chain $index: [lindex $latches 0]"
+          }
+        } elseif {[llength $latches]} {
+          incr needless [llength $latches]
+        }
+      }
+      set previous $name
+      set latches {}
+    }
+  }
+  report lockups [expr {[llength $missing] == 0 && [llength $wrong_clock] == 0}] \
+    "$passes changes of clock branch, [llength $missing] without a lockup, [llength $wrong_clock] latched on the wrong clock, $needless latches with no change[expr {[llength $missing] + [llength $wrong_clock] ? ": [lrange [concat $missing $wrong_clock] 0 3]" : ""}]"
+
+  # Look for synchroniser stages at the chain ends
+  set first_stages 0
+  set sync_stages 0
+  foreach name [array names kind] {
+    set stage($name) 0
+    if {$kind($name) eq "lockup"} {
+      continue
+    }
+    set source [data_source [[$instance($name) findITerm D] getNet]]
+    if {[string match *.first_stage $name]} {
+      set stage($name) 1
+    } elseif {$source ni {"" port} && [info exists domain([$source getName])]
+        && [lindex $domain([$source getName]) 0] ne [lindex $domain($name) 0]} {
+      set stage($name) 1
+    }
+  }
+  foreach name [array names kind] {
+    if {$kind($name) ne "lockup" && $stage($name) == 0} {
+      set source [data_source [[$instance($name) findITerm D] getNet]]
+      if {$source ni {"" port} && [info exists stage([$source getName])] && $stage([$source getName]) == 1} {
+        set stage($name) 2
+      }
+    }
+    if {$stage($name) == 1} {
+      incr first_stages
+    }
+    if {$stage($name) != 0} {
+      incr sync_stages
+    }
+  }
+  set bad_ends {}
+  set sync_ends {}
+  for {set index 0} {$index < [llength $traced]} {incr index} {
+    set chain_flops {}
+    foreach name [lindex $traced $index 0] {
+      if {$kind($name) ne "lockup"} {
+        lappend chain_flops $name
+      }
+    }
+    if {[llength $chain_flops] == 0} {
+      continue
+    }
+    if {$stage([lindex $chain_flops end]) == 1} {
+      lappend bad_ends "chain $index ends on [lindex $chain_flops end]"
+    }
+    foreach name [list [lindex $chain_flops 0] [lindex $chain_flops end]] {
+      if {$stage($name) != 0} {
+        lappend sync_ends "chain $index: $name"
+      }
+    }
+  }
+  report sync_ends [expr {[llength $bad_ends] == 0 && [llength $sync_ends] == 0 && $first_stages > 0}] \
+    "$sync_stages synchroniser flops ($first_stages first stages), [llength $bad_ends] chains end on a first stage, [llength $sync_ends] synchroniser flops at chain ends[expr {[llength $sync_ends] ? ": [lrange $sync_ends 0 3]" : ""}]"
+
+  # Trace scan enable to every clock gate and scan flop. A scan mux counts as one only with
+  # its B2 on scan_en, so the muxed flops were held to it above.
+  set gates 0
+  set off {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      incr gates
+    } elseif {![string match SDF* $master]} {
+      continue
+    }
+    if {![from_port [[$inst findITerm SE] getNet] scan_en]} {
+      lappend off [$inst getName]
+    }
+  }
+  report scan_enable [expr {[llength $off] == 0 && $gates > 0}] \
+    "$gates clock gates, [llength $off] clock gate or flop enables not on scan_en[expr {[llength $off] ? ": [lrange $off 0 3]" : ""}]"
+
+  # Compare the chain file with the traced nets
+  set file [open $chain_file]
+  set lines [split [read $file] \n]
+  close $file
+  set listed {}
+  set header_faults {}
+  set unparsed {}
+  set current -1
+  foreach line $lines {
+    if {[string trim $line] eq "" || [string match "#*" $line]} {
+      continue
+    }
+    if {[regexp {^chain (\d+) in scan_in\[(\d+)\] out scan_out\[(\d+)\] length (\d+)$} $line -> index in out length]} {
+      if {$index != $in || $index != $out || $index != [llength $listed]} {
+        lappend header_faults "chain $index out of order or on other ports"
+      }
+      set current [llength $listed]
+      lappend listed $length
+      set rows_of($current) {}
+    } elseif {$current >= 0 && [regexp {^  (\d+) (\S+) (\S+) (flop|muxed|lockup) (inverting|non-inverting)$} $line \
+        -> position name master type polarity]} {
+      lappend rows_of($current) [list $position $name $master $type $polarity]
+    } else {
+      lappend unparsed $line
+    }
+  }
+  set mismatches {}
+  if {[llength $listed] != [llength $traced]} {
+    lappend mismatches "[llength $listed] chains listed, [llength $traced] traced"
+  }
+  for {set index 0} {$index < min([llength $listed], [llength $traced])} {incr index} {
+    set length [lindex $listed $index]
+    set rows $rows_of($index)
+    set members [lindex $traced $index 0]
+    if {$length != [lindex $lengths $index]} {
+      lappend mismatches "chain $index length $length listed, [lindex $lengths $index] traced"
+    }
+    if {[llength $rows] != [llength $members]} {
+      lappend mismatches "chain $index has [llength $rows] elements listed, [llength $members] traced"
+    }
+    for {set position 0} {$position < min([llength $rows], [llength $members])} {incr position} {
+      set row [lindex $rows $position]
+      set name [lindex $members $position]
+      set expected [list [expr {$position + 1}] [string map {\\ ""} $name] [[$instance($name) getMaster] getName] $kind($name) \
+        [expr {$kind($name) eq "lockup" ? "non-inverting" : "inverting"}]]
+      if {$row ne $expected} {
+        lappend mismatches "chain $index: listed {$row}, traced {$expected}"
+      }
+    }
+  }
+  report chain_file [expr {[llength $mismatches] == 0 && [llength $unparsed] == 0 && [llength $header_faults] == 0}] \
+    "[llength $listed] chains in $chain_file, [llength $mismatches] differences from the nets, [llength $unparsed] unparsed lines[expr {[llength $mismatches] + [llength $unparsed] + [llength $header_faults] ? ": [lrange [concat $header_faults $mismatches $unparsed] 0 2]" : ""}]"
+}
+
+if {[catch {run_checks} message]} {
+  report run 0 $message
+}
+if {$failures} {
+  puts "check_chains: $failures checks failed"
+  exit 1
+}
+puts "check_chains: every check passed"
