@@ -109,3 +109,23 @@ DRC and hold columns are empty.
      - not run
      - 97,462 cells placed
      - ``p4_registered_heap_port.rst``
+   * - P7 scan chains, density 0.60
+     - ``1132280``
+     - global and detailed placement
+     - +12.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 12 hops over 30 um
+     - ``p8_scan_density.rst``
+   * - P8 scan chains, density 0.50
+     - ``1132280``
+     - global and detailed placement
+     - +10.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4 port hops over 30 um
+     - ``p8_scan_density.rst``

@@ -2,35 +2,8 @@
 set chain_count 16
 set length_spread 0.02
 set max_hop 30.0
-set failures 0
-
-# Items listed as open misses in signoff/pending, under the key chains_ITEM. A listed item
-# that fails is reported as open; a listed item that passes fails, since its row must go.
-set pending_file [file join [file dirname [info script]] .. signoff pending]
-set open_items {}
-set handle [open $pending_file]
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {^chains_(\w+)\s} $line -> item]} {
-    lappend open_items $item
-  }
-}
-close $handle
-
-proc report {name passed detail} {
-  global failures open_items
-  set listed [expr {$name in $open_items}]
-  if {$passed && $listed} {
-    puts [format "%-5s %-16s %s (listed in signoff/pending as chains_%s, but met)" FAIL $name $detail $name]
-    incr failures
-  } elseif {$passed} {
-    puts [format "%-5s %-16s %s" PASS $name $detail]
-  } elseif {$listed} {
-    puts [format "%-5s %-16s %s (listed in signoff/pending as chains_%s)" OPEN $name $detail $name]
-  } else {
-    puts [format "%-5s %-16s %s" FAIL $name $detail]
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] check_report.tcl]
+load_open_items chains
 
 proc pin_location {iterm} {
   return [lrange [$iterm getAvgXY] 1 2]

@@ -1,15 +1,8 @@
 # Floorplan and scan check
 source [file dirname [info script]]/../flow/settings.tcl
 set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "build/sce/place.odb"}]
-set failures 0
-
-proc report {name passed detail} {
-  global failures
-  puts [format "%-5s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-  if {!$passed} {
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] check_report.tcl]
+load_open_items floorplan
 
 proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -33,6 +26,30 @@ proc from_port {net port} {
       return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Whether a net reaches a scan input, a scan mux or scan_out, through buffers
+proc feeds_scan_input {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return 1
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set master [[[$iterm getInst] getMaster] getName]
+      if {($pin eq "SI" && [string match SDF* $master]) || ($pin eq "B1" && [string match *_scan_mux [[$iterm getInst] getName]])} {
+        return 1
+      }
+      if {[string match BUF* $master] && $pin eq "A"} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set net $next
   }
   return 0
 }
@@ -238,6 +255,7 @@ proc run_checks {} {
   set plain {}
   set unmuxed {}
   set scan_flops 0
+  set lockups 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
@@ -248,12 +266,15 @@ proc run_checks {} {
           || ![from_port [[[$driver getInst] findITerm B2] getNet] scan_en]} {
         lappend unmuxed [$inst getName]
       }
+    } elseif {[string match DLL* $master] && [feeds_scan_input [[$inst findITerm Q] getNet]]} {
+      incr lockups
     } elseif {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
       lappend plain [$inst getName]
     }
   }
   report scan [expr {[llength $plain] == 0 && [llength $unmuxed] == 0 && $scan_flops > 0}] \
-    [format "%d scan flops, %d plain flops%s, %d reset flops without a scan mux" $scan_flops [llength $plain] \
+    [format "%d scan flops, %d lockup latches, %d plain flops or latches%s, %d reset flops without a scan mux" \
+      $scan_flops $lockups [llength $plain] \
       [expr {[llength $plain] ? " ([lrange $plain 0 4])" : ""}] [llength $unmuxed]]
 }
 

@@ -37,6 +37,14 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# In the functional modes the scan ports keep the 45% budget of the scan modes, against the
+# 1 ns clock. scan_in is ignored there, and scan_out follows the last flop of each chain.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
