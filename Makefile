@@ -123,5 +123,16 @@ signoff:
 	$(MAKE) signoff-scripts || status=1; \
 	exit $$status
 
-# The project's own sign-off scripts, each a prerequisite here
-signoff-scripts:
+# The project's own sign-off scripts on the final netlist and database. Each runs even
+# when an earlier one fails, and the target fails if any did.
+NETSIM_DIR ?= build/netsim
+signoff-scripts: $(BUILD_DIR)/final.odb
+	status=0; \
+	scripts/shift_sim.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/reports/scan_chains.txt $(NETSIM_DIR)/shift || status=1; \
+	scripts/mbist_netlist.sh $(BUILD_DIR)/final.v $(NETSIM_DIR)/mbist || status=1; \
+	scripts/four_state.sh $(BUILD_DIR)/final.v $(NETSIM_DIR)/four_state || status=1; \
+	CHECK_ODB=$(BUILD_DIR)/final.odb CHAIN_FILE=$(BUILD_DIR)/reports/scan_chains.txt \
+	  openroad -no_init -exit scripts/check_chains.tcl || status=1; \
+	CHECK_ODB=$(BUILD_DIR)/final.odb CHECK_SPEF=$(BUILD_DIR)/final.spef \
+	  openroad -no_init -exit scripts/check_targets.tcl || status=1; \
+	exit $$status

@@ -148,3 +148,20 @@ Second review
      - Only one of ``clk`` and ``tck`` is pulsed in a capture cycle, and the
        capture SDC times them as asynchronous.
      - Sign-off timing in mode ``capture``.
+   * - S7
+     - ``m_axis_tlast`` and ``m_axis_tuser`` were unknown after reset,
+       because their output register has no reset. A chip-level monitor
+       that samples them without ``m_axis_tvalid`` would see X.
+     - Moderate
+     - Both are 0 whenever ``m_axis_tvalid`` is low.
+     - Four-state simulation of the netlist, with ``tck`` held at 0 and
+       ``trst_n`` low too.
+   * - S8
+     - The packer's read of the order queue's head, its end-flag lookup and
+       the heap address through the builder's port multiplexer missed the
+       1.0 GHz clock by about 280 ps after placement.
+     - Serious
+     - The head context and the heap port are registers, and a read is
+       granted at most every other cycle.
+     - Bench runs ``workload`` and ``long_strings`` (rate), and setup at
+       placement (run P4 and later).

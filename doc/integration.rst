@@ -35,9 +35,12 @@ Test
 * Scan: sixteen chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with
   ``scan_en`` high. Every flop of the block is on a chain. ``trst_n`` is
   held at 1 during scan shift and capture. The chain order is delivered as a
-  hand-off file.
+  hand-off file. Each chain holds 1,029 or 1,030 flops, and the data inverts at
+  every flop (the scan flops shift from ``QN``) but not at the lockup latches.
+  The scan ports are placed along the south edge where each chain ends, so
+  their positions come from the LEF abstract, not from a fixed pitch.
 * MBIST: through the TAP, as the interface page describes. A run on all ten
-  macros takes about 2,600 ``clk`` cycles at 1.0 GHz.
+  macros takes about 2,900 ``clk`` cycles at 1.0 GHz.
 
 Power
 -----

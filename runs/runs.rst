@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is a run that decided something. Bench runs are on RTL with
-Verilator; placement runs use the SS corner with the func SDC, placement
-parasitics and no clock tree. No run has reached routing, so the overflow,
-DRC and hold columns are empty.
+Verilator. Placement runs use the SS corner with the func SDC, placement
+parasitics and no clock tree, so their hold, overflow and DRC columns are
+empty. Run F1 is the first build to GDS; its figures are from the flow's own
+reports at each stage and from the whole sign-off run on its database.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +130,13 @@ DRC and hold columns are empty.
      - not run
      - 4 port hops over 30 um
      - ``p8_scan_density.rst``
+   * - F1 first build to routing
+     - ``1a3d3b8``
+     - detailed route, extracted
+     - -59.2
+     - -4,963
+     - FF -0.9
+     - 0
+     - 0
+     - 49.5% after the tree
+     - ``f1_first_route.rst``

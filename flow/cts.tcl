@@ -1,0 +1,190 @@
+# Clock tree
+source [file dirname [info script]]/settings.tcl
+set build_dir $::env(BUILD_DIR)
+set reports $build_dir/reports
+file mkdir $reports
+set_thread_count 8
+
+# Read the slow and the fast corner; the database holds the LEF views
+source $platform_dir/liberty_suppressions.tcl
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat [corner_libs $corner] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $build_dir/place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use [get_lib_cells $dont_use_cells]
+
+# The platform's clock wire estimate of 51 ohm/um is far above M5, where the trunks run
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Take the SRAM clock pins off their nets. The tree builder would otherwise put them on
+# a macro tree of their own, clocked well ahead of the registers they talk to.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    error "cts: macro [$inst getName] has no clock pin on a net"
+  }
+  lappend macro_clocks [list $pin [$pin getNet]]
+  $pin disconnect
+}
+puts "cts: [llength $macro_clocks] macro clock pins set aside"
+
+# Build the trees for clk and tck
+set tree_buffer BUFx12_ASAP7_75t_$primary_vt
+clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
+report_cts -out_file $reports/cts_tree.txt
+
+# Nets of the tree below a root net that drive register clock pins
+proc register_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(SDF|DFF|DHL|DLL)} $master_name]} {
+        set drives_registers 1
+      } elseif {[regexp {^BUF} $master_name]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    if {$drives_registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Give each SRAM clock pin a tree buffer of its own beside it, fed from the net that feeds
+# the nearest leaf buffer of its branch. Hung on a leaf net itself, a pin 100 um away
+# got a 300 ps slew and came 190 ps after the registers.
+set buffer_master [[ord::get_db] findMaster $tree_buffer]
+set buffer_width [$buffer_master getWidth]
+set offset [expr {round(($macro_halo + 1.0) * $dbu)}]
+set index 0
+foreach entry $macro_clocks {
+  lassign $entry pin root
+  set macro [$pin getInst]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  # Find the nearest leaf buffer
+  set leaf_buffer NULL
+  set nearest inf
+  foreach leaf [register_leaves $root] {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set leaf_buffer [$driver getInst]
+    }
+  }
+  if {$leaf_buffer eq "NULL"} {
+    $pin connect $root
+    puts "cts: [$macro getName] clock left on [$root getName], which has no leaf buffer"
+    continue
+  }
+
+  # Place its buffer just outside the halo, on the side that the pins face
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set macro_box [$macro getBBox]
+  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMax] + $offset}]
+  } else {
+    set x [expr {[$macro_box xMin] - $offset - $buffer_width}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clock buffered from %s, whose leaf buffer lies %.1f um away" [$macro getName] \
+    [$parent getName] [expr {$nearest / double($dbu)}]]
+  incr index
+}
+
+# Read the constraints again so that port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
+# Legalize the tree buffers
+detailed_placement
+estimate_parasitics -placement
+puts "cts: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup at SS
+repair_design
+repair_timing -setup -setup_margin 10 -max_passes 100
+
+# Repair hold at SS and FF. scan_en is freed so that the shift paths get hold buffers too.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 15
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize the repairs
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $build_dir/cts.odb
+
+# Report timing, skew and insertion delay
+estimate_parasitics -placement
+set report $reports/cts_timing.txt
+file delete $report
+proc record {text} {
+  global report
+  puts "cts: $text"
+  set file [open $report a]
+  puts $file $text
+  close $file
+}
+foreach corner {SS FF} {
+  record [format "%s setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
+    [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+    [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+}
+foreach clock {clk tck} {
+  foreach corner {SS FF} {
+    record [format "%s mean insertion delay at the registers at %s: %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
+  }
+}
+tee -file $report -append {report_clock_latency -digits 1}
+tee -file $report -append {report_clock_skew -setup -digits 1}
+tee -file $report -append {report_clock_skew -hold -digits 1}
+tee -file $report -append {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1}
+tee -file $report -append {report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1}
+tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout}
+tee -file $report -append {report_design_area}

@@ -5,34 +5,41 @@ analytics accelerator. It builds a table of up to 255 symbols of 1 to 8 bytes
 from a sample of a string column in five rounds, then encodes the column's
 strings with that table on two encoder lanes, and sends the table followed by
 the packed codes. It is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V,
-100 C) with ten SRAM macros, full muxed-D scan, and MBIST through an IEEE
-1149.1 TAP. The block is not signed off: the flow ends at placement.
+100 C) with ten SRAM macros, full muxed-D scan in sixteen chains, and MBIST
+through an IEEE 1149.1 TAP. The block is not signed off: the first routed
+database exists, and its misses are listed in `signoff/pending`.
 
-![Placement density of sce, run P3](runs/sce_place.png)
+![Layout of sce, run F1](runs/sce_route.png)
 
 ## Targets
 
-Figures come from the runs in `runs/runs.rst`: B3 is the bench and mutant
-check of commit `a6b4f41`, P1 the first placement (commit `a75a6bb`), and P3
-the placement of the CI run of commit `29097fb`. The SRAM views
-are typical-only fakeram models, so every timing and power figure that
-involves a macro is an estimate.
+Figures come from the runs in `runs/runs.rst`. B4 is the bench, mutant and
+coverage check of commit `3ed1c92`. F1 is the first build to a routed database: the
+RTL and flow of commit `1a3d3b8`, with the clock-tree, routing and finishing
+stages of the commit that records it. The SRAM views are typical-only fakeram
+models, so every timing and power figure that involves a macro is an
+estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Encode rate, 8 to 128-byte strings | at least 1,900 lookups per kcycle | 1,982 | B3 |
-| Encode rate, 64-byte and 1 KB strings | none (design review R1) | 1,969 and 1,824 | B3 |
-| Table build, full 8 KB sample | at most 80,000 cycles | 46,020 (text), 61,003 worst (random bytes) | B3 |
-| Setup, every mode, SS, 5% OCV | slack at least 0 | func at placement: -278.3 ps (TNS -41.9 ns), other modes not timed | P3 |
-| Hold at SS and FF | slack at least 0 | not run | -- |
-| SLVT share | at most 35% of instances | 9.3% at synthesis (P1), 2.3% after placement (P3) | P1, P3 |
-| Static IR drop | 2.4% at the workload's power | 2.27% (VDD), 2.09% (VSS), floorplan estimate at 98 mW | P3 |
-| Utilization | 52% | 49.1% placed, 51.8% with the clock-tree share, die 324 x 162 um | P3 |
-| Instances | about 50,000 (plan), 100,000 (limit) | 91,454 cells at synthesis (P1), 97,177 placed (P3) | P1, P3 |
-| March C-, ten macros, through the TAP | under 10,000 cycles, pass bits set | 2,890 cycles from run to done, all pass bits, on RTL | B3 |
-| Sixteen scan chains within 2%, hops up to 30 um | -- | not stitched yet | -- |
-| Lockup latches | where a chain changes domain or gate branch | not inserted yet | -- |
-| Chain flush (0011) in the shift simulation | -- | not built yet | -- |
+| Encode rate, 8 to 128-byte strings | at least 1,900 lookups per kcycle | 1,982 | B4 |
+| Encode rate, 64-byte and 1 KB strings | none (design review R1) | 1,968 and 1,807 | B4 |
+| Table build, full 8 KB sample | at most 80,000 cycles | 46,020 (text), 61,003 worst (random bytes) | B4 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | B4 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | B4 |
+| Setup, every mode, SS, 5% OCV | slack at least 0 | -59.2 ps (TNS -4.96 ns) in func after routing, from the flow's own extraction; +10.8 ps placed, +11.0 ps after the tree. Not yet judged by sign-off | F1 |
+| Hold at SS and FF | slack at least 0 | +13.5 ps (SS), -0.9 ps (FF) after routing | F1 |
+| Routing | no violation, M1 to M7 | 0 detailed-route violations, 0 antenna violations, overflow 0 | F1 |
+| SLVT share | at most 35% of instances | 2.1% after placement | F1 |
+| Static IR drop | 2.4% at the workload's power | 2.32%, floorplan estimate | F1 |
+| Utilization | 52% | 49.5% after the tree | F1 |
+| Instances | 100,000 (limit) | 92,055 cells at synthesis | F1 |
+| March C-, ten macros, through the TAP | under 10,000 cycles, pass bits set | 2,860 cycles from run to done, all pass bits, faulty macro flagged; on the clock-tree netlist | F1 |
+| Sixteen scan chains | lengths within 2%, hops up to 30 um | 1,029 to 1,030 flops; hops between flops up to 28.0 um, port hops up to 35.6 um (listed) | F1 |
+| Lockup latches | where a chain changes domain or gate branch | 140, one at each change | F1 |
+| Chain flush (0011) and random load | every chain | passes on the clock-tree netlist | F1 |
+| Four-state reset | no control output unknown | passes on the clock-tree netlist, also with `tck` at 0 and `trst_n` low | F1 |
+| DRC, LVS, whole sign-off run | SIGNOFF PASS | not run yet | -- |
 
 ## Lanes and size
 
@@ -56,31 +63,60 @@ One lane would give about 70,000 cells, nearer the plan's estimate of
 the builder's flop arrays (512 low single-count nibbles and 255 lengths, with
 their read multiplexers) and in each lane's four 64-byte beat buffers.
 
+## RTL freeze
+
+The RTL is frozen at commit `1132280` (unchanged since). Its last changes
+were the packer's registered heap port and head context, for setup (runs P4
+and P8), and the record type and last flag held at 0 without a beat, from
+the four-state simulation. Run F1 measured 25,311 um2 of cells and macros
+after the clock tree (12,182 um2 of cells at synthesis and 10,885 um2 of
+macros) in a core of 319.68 x 159.84 um, which is 49.5%. At 52% the same
+area gives a 2:1 core of about 312.0 x 156.0 um.
+
 ## What is open
 
-Everything after placement is still to be built: scan stitching and lockup
-latches, the clock tree, routing, GDS, the hand-off views, the shift, MBIST
-and four-state simulations on the final netlist, and the whole sign-off run.
+The first routed database (F1) misses setup by 59 ps after routing and FF
+hold by 0.9 ps, since the flow repairs only hold after the clock tree. The
+next work is setup repair at global route and an ECO stage on the routed
+database. GDS, the whole sign-off run and the simulations on the final
+netlist have not been run on F1 yet. The core is 2.5 points under the 52%
+target, and the port hops of chains 0 and 15 are over 30 um.
 `signoff/pending` lists each open item with its figure or reason, including
-five mutants that no bench run catches and the sample's missing string
+three mutants that no bench run can catch and the sample's missing string
 boundaries (design review S1).
 
 ## Using it
 
 The tools are those of this machine: `signoff` (the project's sign-off),
-`yosys` with `read_slang`, `openroad`, `verilator`, `python3` and `make`,
-with the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
+`yosys` with `read_slang`, `openroad`, `verilator`, `iverilog`, `klayout`
+(through `$PYTHON_EXE`), `python3` and `make`, with the ASAP7 platform under
+`$FLOW_HOME/platforms/asap7`.
 
 | Command | Does |
 |---|---|
-| `make test` | The test command: the model's self-test, the bench and its mutants, the flow through placement, the floorplan check and the early sign-off |
-| `make synth`, `make floorplan`, `make place` | Flow stages into `build/sce/`; a stage runs again only when its inputs' content changes |
-| `make check-floorplan` | Holds the placed design to the floorplan and scan-flop targets |
+| `make test` | The test command: the model's self-test, the bench with its mutants and coverage, the flow through global placement with the scan chains, the floorplan and chain checks, and the early sign-off |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `final`, `gds` | Flow stages into `build/sce/`; a stage runs again only when its inputs' content changes |
+| `make signoff` | A clean build to GDS, then `signoff run signoff/sce.toml` and the project's own scripts |
+| `make check-floorplan`, `make check-chains` | Hold the globally placed design to the floorplan, scan and chain targets |
+| `make mode-timing` | Setup slack of each mode on the placed database |
 | `python3 model/make_cases.py` | Writes the bench's vector sets into `tests/cases/` from the reference model |
+
+The project's own scripts, which `make signoff` runs on the final netlist and
+database, cover what the sign-off command does not measure:
+
+| Script | Checks |
+|---|---|
+| `scripts/shift_sim.sh` | A 0011 flush and a random load and unload through every chain, from the chain hand-off file |
+| `scripts/mbist_netlist.sh` | March C- on all ten macros through the TAP at 1.0 GHz, and a run with a faulty macro that must set only its fail bit |
+| `scripts/four_state.sh` | No control output unknown after reset in Icarus, also with `tck` held at 0 and `trst_n` low |
+| `scripts/check_chains.tcl` | Sixteen chains within 2%, hops up to 30 um, lockup latches, chain ends, the chain file against the nets |
+| `scripts/check_targets.tcl` | SLVT share, utilization, clock insertion delay and spread at the registers |
+
+The block is flat, so flat timing across a hierarchy does not apply to it.
 
 ## Documents
 
-- `doc/specification.rst`: the design, the build and encode rules, the units, clocks and test.
+- `doc/specification.rst`: the design, the build and encode rules, the units, floorplan, clocks and test.
 - `doc/interface.rst`: ports, packets, records, resets and TAP registers.
 - `doc/integration.rst`: notes for the chip level.
 - `doc/design_review.rst`: the review of the plan and what covers each finding.
