@@ -38,6 +38,24 @@ After the tree the design covers 49.5% of the core against the 52% target.
 The core was sized with a 10% share for the tree and hold buffers, and they
 took about 2%. The outline for 52% is given in the README.
 
-Not run on F1 yet: GDS, the whole sign-off run and the simulations on the
-final netlist. The shift, MBIST and four-state simulations pass on the
-clock-tree netlist of F1.
+``flow/final.tcl`` then read SS setup -59.2 ps (TNS -4.96 ns) and hold
++24.2 ps (SS) and +3.3 ps (FF) on its own extraction, and ``flow/gds.py``
+streamed the GDS with 1,145,625 signal vias. The fakeram macros stay empty
+cells, since the kit ships them as LEF only.
+
+On the final netlist, the shift simulation passed through all sixteen
+chains, MBIST finished 2,860 cycles after the run with every pass bit set
+(and flagged only the faulty macro in the second run), and the four-state
+simulation passed in both runs.
+
+The chain check on the final database passed every item but the listed
+port hops: 1,029 to 1,030 flops, hops between elements up to 27.9 um, 140
+lockup latches, and port hops of 30.3 to 35.7 um on chains 0 and 15.
+
+Weaknesses seen in this run: hold is repaired with the func constraints and
+``scan_en`` free, so shift paths between ``clk`` and ``tck`` flops get no
+repair of their own, and the FF hold margin is 3.3 ps. The floorplan check
+stops on a routed database, so it was run on the global placement only.
+
+Not run on F1 yet: the whole sign-off run, so DRC, LVS, sign-off timing in
+every mode and the drop analysis have no figure from it.

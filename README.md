@@ -34,11 +34,12 @@ estimate.
 | Static IR drop | 2.4% at the workload's power | 2.32%, floorplan estimate | F1 |
 | Utilization | 52% | 49.5% after the tree | F1 |
 | Instances | 100,000 (limit) | 92,055 cells at synthesis | F1 |
-| March C-, ten macros, through the TAP | under 10,000 cycles, pass bits set | 2,860 cycles from run to done, all pass bits, faulty macro flagged; on the clock-tree netlist | F1 |
+| March C-, ten macros, through the TAP | under 10,000 cycles, pass bits set | 2,860 cycles from run to done, all pass bits, faulty macro flagged; on the final netlist | F1 |
 | Sixteen scan chains | lengths within 2%, hops up to 30 um | 1,029 to 1,030 flops; hops between flops up to 28.0 um, port hops up to 35.6 um (listed) | F1 |
 | Lockup latches | where a chain changes domain or gate branch | 140, one at each change | F1 |
-| Chain flush (0011) and random load | every chain | passes on the clock-tree netlist | F1 |
-| Four-state reset | no control output unknown | passes on the clock-tree netlist, also with `tck` at 0 and `trst_n` low | F1 |
+| Chain flush (0011) and random load | every chain | passes on the final netlist | F1 |
+| Four-state reset | no control output unknown | passes on the final netlist, also with `tck` at 0 and `trst_n` low | F1 |
+| GDS | streamed with every signal via | 1,145,625 signal vias, the fakeram macros as empty cells (LEF only in the kit) | F1 |
 | DRC, LVS, whole sign-off run | SIGNOFF PASS | not run yet | -- |
 
 ## Lanes and size
@@ -78,8 +79,9 @@ area gives a 2:1 core of about 312.0 x 156.0 um.
 The first routed database (F1) misses setup by 59 ps after routing and FF
 hold by 0.9 ps, since the flow repairs only hold after the clock tree. The
 next work is setup repair at global route and an ECO stage on the routed
-database. GDS, the whole sign-off run and the simulations on the final
-netlist have not been run on F1 yet. The core is 2.5 points under the 52%
+database. The GDS is written and the shift, MBIST and four-state
+simulations pass on the final netlist, but the whole sign-off run (and so
+DRC and LVS) has not been made on F1 yet. The core is 2.5 points under the 52%
 target, and the port hops of chains 0 and 15 are over 30 um.
 `signoff/pending` lists each open item with its figure or reason, including
 three mutants that no bench run can catch and the sample's missing string
