@@ -836,6 +836,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set pin_at(output,$id) [pin_location $element_output($id)]
     puts [format "scan: %s moved %.1f um towards %s" [$inst getName] $excess $port]
     incr pulled
+
+    # Pull the next elements after it, so that no hop behind the moved end grows past the target
+    set step [expr {$pin eq "input" ? 1 : -1}]
+    set index [expr {$pin eq "input" ? 0 : [llength $order] - 1}]
+    for {set count 0} {$count < 16} {incr count} {
+      set previous [lindex $order $index]
+      incr index $step
+      set current [lindex $order $index]
+      set hop [expr {$pin eq "input" ? [distance $pin_at(output,$previous) $pin_at(input,$current)] \
+        : [distance $pin_at(output,$current) $pin_at(input,$previous)]}]
+      set rise [expr {([lindex $pin_at(input,$current) 1] - [lindex $pin_at(output,$previous) 1]) / double($dbu)}]
+      set excess [expr {min($hop - $hop_target, $rise)}]
+      if {$excess <= 0} {
+        break
+      }
+      set cells [list $element_inst($current)]
+      if {$element_kind($current) eq "muxed"} {
+        lappend cells [$element_input($current) getInst]
+      }
+      foreach inst $cells {
+        lassign [$inst getLocation] x y
+        $inst setLocation $x [expr {max([[$block getCoreArea] yMin], $y - round($excess * $dbu))}]
+      }
+      set pin_at(input,$current) [pin_location $element_input($current)]
+      set pin_at(output,$current) [pin_location $element_output($current)]
+      puts [format "scan: %s moved %.1f um after the end of chain %d" [$element_inst($current) getName] $excess $chain]
+    }
   }
 }
 puts "scan: $pulled chain ends moved towards their ports"
