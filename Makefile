@@ -80,11 +80,12 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.inputs
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs
 	$(STAGE_ENV) openroad -no_init -exit -log $(BUILD_DIR)/cts.log flow/cts.tcl
 
+# Routing and the ECO record their peak memory and time in a .time file
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs
-	$(STAGE_ENV) openroad -no_init -exit -log $(BUILD_DIR)/route.log flow/route.tcl
+	$(STAGE_ENV) /usr/bin/time -v -o $(BUILD_DIR)/route.time openroad -no_init -exit -log $(BUILD_DIR)/route.log flow/route.tcl
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
-	$(STAGE_ENV) openroad -no_init -exit -log $(BUILD_DIR)/eco.log flow/eco.tcl
+	$(STAGE_ENV) /usr/bin/time -v -o $(BUILD_DIR)/eco.time openroad -no_init -exit -log $(BUILD_DIR)/eco.log flow/eco.tcl
 
 # final.def, final.v, final_pg.v and final.spef come with final.odb
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs
