@@ -143,6 +143,127 @@ estimate_parasitics -placement
 # Legalize the tree buffers
 detailed_placement
 estimate_parasitics -placement
+# Even out the leaves, up to four rounds, with the tree's arrivals at placement:
+# - A leaf whose sinks are clocked more than trim_window before the mean of clk's sinks
+#   gets a tree buffer beside it on its input.
+# - Leaves clocked more than late_window after the mean and over far_leaf um from their
+#   parent move to a new buffer at their centre, fed from the parent's input net. In run
+#   C1's tree, eight builder leaves hung 70 to 112 um from two parents were the latest
+#   sinks, up to 47 ps after the mean: a parent's long wires to them slowed its edge. A
+#   repeater halfway along each wire made them later still (one more buffer on the path);
+#   the new buffer keeps the number of buffers and drives short wires.
+set trim_window 35.0
+set late_window 25.0
+set far_leaf 40.0
+for {set round 1} {$round <= 4} {incr round} {
+  set sink_sum [dict create]
+  set sink_count [dict create]
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![regexp {^(SDF|DFF|DLL|DHL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne "clk" || ![string is double -strict $arrival]} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set leaf [[$driver getInst] getName]
+    dict set sink_sum $leaf [expr {[dict exists $sink_sum $leaf] ? [dict get $sink_sum $leaf] + $arrival : $arrival}]
+    dict incr sink_count $leaf
+  }
+  if {$count == 0} {
+    error "cts: no clk sink has an arrival"
+  }
+  set mean [expr {$total / $count}]
+  set trimmed 0
+  dict for {leaf sum} $sink_sum {
+    set leaf_mean [expr {$sum / [dict get $sink_count $leaf]}]
+    if {$leaf_mean >= $mean - $trim_window} {
+      continue
+    }
+    set inst [$block findInst $leaf]
+    set input [$inst findITerm A]
+    set parent_net [$input getNet]
+    set index [incr ::trim_index]
+    set buffer [odb::dbInst_create $block $buffer_master clock_trim_buffer_$index]
+    set net [odb::dbNet_create $block clock_trim_net_$index]
+    $net setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: round %d, %s clocked %.1f ps before the mean of %.1f ps, trimmed" $round $leaf [expr {$mean - $leaf_mean}] $mean]
+    incr trimmed
+  }
+  # Late, far leaves grouped by parent
+  set far_groups [dict create]
+  dict for {leaf sum} $sink_sum {
+    set leaf_mean [expr {$sum / [dict get $sink_count $leaf]}]
+    if {$leaf_mean <= $mean + $late_window} {
+      continue
+    }
+    set inst [$block findInst $leaf]
+    set parent_net [[$inst findITerm A] getNet]
+    if {$parent_net eq "NULL" || [$parent_net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set parent [[$parent_net getFirstOutput] getInst]
+    set parent_input [$parent findITerm A]
+    if {![string match BUF* [[$parent getMaster] getName]] || [$parent_input getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$parent getLocation] parent_x parent_y
+    if {(abs($x - $parent_x) + abs($y - $parent_y)) / double($dbu) > $far_leaf} {
+      dict lappend far_groups [$parent getName] $inst
+    }
+  }
+  set moved 0
+  dict for {parent_name leaves} $far_groups {
+    set parent [$block findInst $parent_name]
+    set sum_x 0
+    set sum_y 0
+    foreach inst $leaves {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set index [incr ::trim_index]
+    set buffer [odb::dbInst_create $block $buffer_master clock_far_buffer_$index]
+    set net [odb::dbNet_create $block clock_far_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$parent findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach inst $leaves {
+      set input [$inst findITerm A]
+      $input disconnect
+      $input connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $leaves]}] [expr {$sum_y / [llength $leaves]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: round %d, %d late leaves of %s moved to %s" $round [llength $leaves] $parent_name [$buffer getName]]
+    incr moved [llength $leaves]
+  }
+  puts "cts: round $round trimmed $trimmed early leaves and moved $moved late ones"
+  if {$trimmed + $moved == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 puts "cts: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
