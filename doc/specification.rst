@@ -194,8 +194,8 @@ literal.
 Phase                      Work                                                        Cycles
 =========================  ==========================================================  =========
 invalidate (build start)   Every lane table entry, all lanes at once                   256
-walk (build start)         Two a header, one more for a two-byte header across a       2 to
-                           ring beat, one a cut                                        16,400
+walk (build start)         Three a header, two more for a two-byte header across a     3 to
+                           ring beat, one a cut                                        24,600
 count                      One token a cycle: single counts, and one pair bank a pair  8,200
 spills                     A carry out of a low count flop takes one cycle             up to 1,000
 merge                      Two reads and one write a set; the lane tables are          1,034
@@ -224,21 +224,23 @@ Headers move the worst case only a little. With ``N`` strings in ``S``
 bytes, a round has at most ``S - N`` tokens and ``N`` header slots. The
 lanes give two slots a cycle and the builder counts one token a cycle, so a
 round costs about ``3,930 + max(S - N, S / 2)`` cycles plus spills, and the
-build about ``2N + 5 (3,930 + max(S - N, S / 2) + 1,000)``, the last term
+build about ``3N + 5 (3,930 + max(S - N, S / 2) + 1,000)``, the last term
 for spills. At two lanes this falls from about 66,000 for one string to about
-53,300 at ``N = S / 2`` (4,096 strings of one byte), and rises again to
-about 61,500 for 8,192 empty strings, where the walk takes 16,400 cycles.
-Empty strings have no tokens and so no spills, which leaves about 56,500.
+57,400 at ``N = S / 2`` (4,096 strings of one byte), and rises again to
+about 69,700 for 8,192 empty strings, where the walk takes 24,600 cycles.
+Empty strings have no tokens and so no spills, which leaves about 64,700.
 At one lane the lane gives one slot a cycle, a round costs about
 ``3,930 + S`` whatever ``N`` is, and 8,192 empty strings become the worst
-case at about 77,000 cycles without spills (69,372 measured with the
-model's vectors at one lane). The bench also prints
+case at about 85,200 cycles without spills, over the limit. One lane is
+not the delivered configuration; it measured 69,372 cycles with the
+model's vectors before the walk took its latch cycle, which adds one cycle
+a string. The bench also prints
 ``build_cycles`` for 8,192 empty strings (48,937 cycles at two lanes), for
 4,096 strings ``ab`` and for a column of short strings.
 
 The cut records take ``C`` times 14 bits (one bit for a moved cut and 13
 for the string bytes left, at most 8,191), 112 flops at two lanes, and
-the walk itself about 75. Each context of a lane adds 27 bits of string
+the walk itself about 90. Each context of a lane adds 27 bits of string
 bytes left (14 for the current item, 13 for the waiting one) and a
 first-of-string bit, each token slot one bit, and the pipeline about 60,
 so a lane grows by about 190 flops. No memory is added.

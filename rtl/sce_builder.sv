@@ -372,12 +372,16 @@ module sce_builder #(
     end
   end
 
-  // Walk the sample string headers once a build. Each string takes a header cycle, which reads the
-  // header bytes from the beat, and a step cycle, which records the cuts inside the string one a cycle
-  // and then reads the beat of the next header. A two-byte header across a beat reads one more beat.
-  typedef enum logic [1:0] {
+  // Walk the sample string headers once a build. Each string takes a latch cycle, which takes the
+  // header bytes from the beat that the step read, a header cycle, which decodes them, and a step
+  // cycle, which records the cuts inside the string one a cycle and then reads the beat of the next
+  // header. A two-byte header across a beat reads one more beat and latches its low byte. The latch
+  // keeps the ring read out of the header decode, which did not fit in a cycle at SS.
+  typedef enum logic [2:0] {
     WALK_STEP,
+    WALK_LATCH,
     WALK_HEADER,
+    WALK_LATCH_LOW,
     WALK_LOW
   } walk_phase_t;
 
@@ -385,7 +389,6 @@ module sce_builder #(
   logic [13:0]      walk_position;
   logic [13:0]      walk_start;
   logic [13:0]      walk_end;
-  logic [6:0]       walk_high;
   logic [CWIDE-1:0] walk_cut_index;
   logic [13:0]      walk_cut;
   logic [4:0]       walk_accumulator;
@@ -393,6 +396,7 @@ module sce_builder #(
   logic             walk_carry;
   logic             walk_cut_due;
   logic             walk_finished;
+  logic             walk_last_byte;
   logic [7:0]       walk_byte;
   logic [7:0]       walk_next_byte;
   logic             walk_split;
@@ -415,18 +419,12 @@ module sce_builder #(
                                                      walk_phase == WALK_HEADER && walk_split);
   assign walk_read_address = walk_phase == WALK_STEP ? walk_end[12:5] : walk_position[12:5] + 8'd1;
 
-  // Decode the header, cutting a string that runs past the sample at its end
-  assign walk_byte = ring_read_data[8*walk_position[4:0] +: 8];
-  assign walk_next_byte = walk_position + 14'd1 >= sample_size ? 8'd0 :
-                          walk_phase == WALK_LOW ? ring_read_data[7:0] :
-                          ring_read_data[8*(walk_position[4:0] + 5'd1) +: 8];
-  assign walk_split = walk_byte[7] && walk_position[4:0] == 5'd31 && walk_position + 14'd1 < sample_size;
+  // Decode the latched header, cutting a string that runs past the sample at its end
+  assign walk_last_byte = walk_position + 14'd1 >= sample_size;
+  assign walk_split = walk_byte[7] && walk_position[4:0] == 5'd31 && !walk_last_byte;
 
   always_comb begin
-    if (walk_phase == WALK_LOW) begin
-      walk_length = {walk_high, walk_next_byte};
-      walk_data_start = {2'b00, walk_position} + 16'd2;
-    end else if (walk_byte[7]) begin
+    if (walk_phase == WALK_LOW || walk_byte[7]) begin
       walk_length = {walk_byte[6:0], walk_next_byte};
       walk_data_start = {2'b00, walk_position} + 16'd2;
     end else begin
@@ -457,12 +455,17 @@ module sce_builder #(
             walk_accumulator <= walk_carry ? walk_sum - 5'(CONTEXTS) : walk_sum;
           end else if (!walk_finished) begin
             walk_position <= walk_end;
-            walk_phase <= WALK_HEADER;
+            walk_phase <= WALK_LATCH;
           end
         end
+        WALK_LATCH: begin
+          walk_phase <= WALK_HEADER;
+        end
         WALK_HEADER: begin
-          walk_high <= walk_byte[6:0];
-          walk_phase <= walk_split ? WALK_LOW : WALK_STEP;
+          walk_phase <= walk_split ? WALK_LATCH_LOW : WALK_STEP;
+        end
+        WALK_LATCH_LOW: begin
+          walk_phase <= WALK_LOW;
         end
         default: begin
           walk_phase <= WALK_STEP;
@@ -472,6 +475,17 @@ module sce_builder #(
         walk_start <= walk_data_start > {2'b00, sample_size} ? sample_size : walk_data_start[13:0];
         walk_end <= walk_data_end > {2'b00, sample_size} ? sample_size : walk_data_end[13:0];
       end
+    end
+  end
+
+  // Latch the header bytes from the ring beat read the cycle before
+  always_ff @(posedge clk) begin
+    if (walk_phase == WALK_LATCH) begin
+      walk_byte <= ring_read_data[8*walk_position[4:0] +: 8];
+      walk_next_byte <= walk_last_byte ? 8'd0 : ring_read_data[8*(walk_position[4:0] + 5'd1) +: 8];
+    end
+    if (walk_phase == WALK_LATCH_LOW) begin
+      walk_next_byte <= walk_last_byte ? 8'd0 : ring_read_data[7:0];
     end
   end
 
