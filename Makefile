@@ -160,4 +160,5 @@ signoff-scripts: $(BUILD_DIR)/final.odb
 	  openroad -no_init -exit scripts/check_clock.tcl || status=1; \
 	CHECK_ODB=$(BUILD_DIR)/final.odb CHECK_SPEF=$(BUILD_DIR)/final.spef POWER_ACTIVITY=$(SIGNOFF_FULL_OUT)/activity/activity.tcl \
 	  openroad -no_init -exit scripts/power_breakdown.tcl || status=1; \
+	$(PYTHON_EXE) scripts/drop_map.py $(SIGNOFF_FULL_OUT)/ir $(BUILD_DIR)/reports/drop_map.png || status=1; \
 	exit $$status

@@ -240,7 +240,8 @@ letters. The cost figures of the specification were read, not recounted.
      - The specification gives the estimate's minimum at ``N = S / 2`` and
        the one-lane worst case.
      - Bench run ``build_worst`` at two lanes only. One lane was run
-       outside the project's runs.
+       outside the project's runs, before the walk's latch cycle (S1-7),
+       which adds one cycle a string and has not been run at one lane.
    * - S1-4
      - Stale text: R2 and the cycle budget named strings that no longer
        fit behind a header, and the one-byte header was said to carry any
@@ -262,3 +263,13 @@ letters. The cost figures of the specification were read, not recounted.
      - Serious at three lanes
      - Still open. The block is built with two lanes.
      - Nothing yet.
+   * - S1-7
+     - The header walk decoded a header from the ring beat in the cycle
+       after its read: the SRAM's access, a 32-way byte selection, the
+       length adder and the end comparison missed setup by 130.9 ps at SS
+       after the tree (first build of the change).
+     - Serious
+     - The walk latches the two header bytes in a cycle of their own, one
+       cycle more a string (8,192 empty strings: 57,129 build cycles).
+     - Timing at the tree stage of the next build. Bench, mutants and
+       coverage pass with the change.

@@ -194,7 +194,7 @@ literal.
 Phase                      Work                                                        Cycles
 =========================  ==========================================================  =========
 invalidate (build start)   Every lane table entry, all lanes at once                   256
-walk (build start)         Three a header, two more for a two-byte header across a     3 to
+walk (build start)         Three a header, two more for a two-byte header across a     1 to
                            ring beat, one a cut                                        24,600
 count                      One token a cycle: single counts, and one pair bank a pair  8,200
 spills                     A carry out of a low count flop takes one cycle             up to 1,000
@@ -231,11 +231,12 @@ about 69,700 for 8,192 empty strings, where the walk takes 24,600 cycles.
 Empty strings have no tokens and so no spills, which leaves about 64,700.
 At one lane the lane gives one slot a cycle, a round costs about
 ``3,930 + S`` whatever ``N`` is, and 8,192 empty strings become the worst
-case at about 85,200 cycles without spills, over the limit. One lane is
-not the delivered configuration; it measured 69,372 cycles with the
-model's vectors before the walk took its latch cycle, which adds one cycle
-a string. The bench also prints
-``build_cycles`` for 8,192 empty strings (48,937 cycles at two lanes), for
+case at about 85,200 cycles without spills by this estimate. The estimate
+reads high: at two lanes it gives 64,700 for 8,192 empty strings, where the
+bench measures 57,129, and at one lane the same set measured 69,372
+cycles before the walk took its latch cycle, which adds 8,192 to about
+77,600. One lane has not been run since that change. The bench also prints
+``build_cycles`` for 8,192 empty strings (57,129 cycles at two lanes), for
 4,096 strings ``ab`` and for a column of short strings.
 
 The cut records take ``C`` times 14 bits (one bit for a moved cut and 13

@@ -397,6 +397,7 @@ module sce_builder #(
   logic             walk_cut_due;
   logic             walk_finished;
   logic             walk_last_byte;
+  logic [4:0]       walk_next_index;
   logic [7:0]       walk_byte;
   logic [7:0]       walk_next_byte;
   logic             walk_split;
@@ -421,6 +422,7 @@ module sce_builder #(
 
   // Decode the latched header, cutting a string that runs past the sample at its end
   assign walk_last_byte = walk_position + 14'd1 >= sample_size;
+  assign walk_next_index = walk_position[4:0] + 5'd1;
   assign walk_split = walk_byte[7] && walk_position[4:0] == 5'd31 && !walk_last_byte;
 
   always_comb begin
@@ -482,10 +484,10 @@ module sce_builder #(
   always_ff @(posedge clk) begin
     if (walk_phase == WALK_LATCH) begin
       walk_byte <= ring_read_data[8*walk_position[4:0] +: 8];
-      walk_next_byte <= walk_last_byte ? 8'd0 : ring_read_data[8*(walk_position[4:0] + 5'd1) +: 8];
+      walk_next_byte <= walk_last_byte ? 8'd0 : ring_read_data[8*walk_next_index +: 8];
     end
     if (walk_phase == WALK_LATCH_LOW) begin
-      walk_next_byte <= walk_last_byte ? 8'd0 : ring_read_data[7:0];
+      walk_next_byte <= ring_read_data[7:0];
     end
   end
 
