@@ -52,7 +52,7 @@ Branches covered               99.3%     99.3%
 =============================  ========  ========
 
 The worst build stays at 61,016 cycles against 80,000. The six branches
-not covered are those of B5, in the lane, the packer and the TAP.
+not covered are in the lane, the packer and the TAP.
 
 Timing after the change
 -----------------------

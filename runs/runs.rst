@@ -201,3 +201,33 @@ database.
      - --
      - 12,660 um2 of cells at synthesis
      - ``b5_string_boundaries.rst``
+   * - C2 clock leaves
+     - ``909985c``
+     - trees on F2's placement, no repair
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``c2_leaf_balance.rst``
+   * - B6 header walk latch
+     - ``4c88fa9``
+     - RTL bench, mutants, coverage
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``b6_walk_latch.rst``
+   * - P10 header walk latch through the tree
+     - ``a5a91e2``
+     - tree stage
+     - +7.5
+     - 0
+     - SS +35.0, FF +12.8
+     - --
+     - --
+     - --
+     - ``b6_walk_latch.rst``
