@@ -278,6 +278,36 @@ proc run_checks {} {
       [expr {[llength $plain] ? " ([lrange $plain 0 4])" : ""}] [llength $unmuxed]]
 }
 
+# Compare the sign-off configuration's bump feed points with those the floorplan wrote
+proc check_sources {} {
+  global database
+  set generated [file join [file dirname $database] reports power_sources.toml]
+  foreach file [list $generated signoff/sce.toml] {
+    if {![file readable $file]} {
+      error "cannot read $file"
+    }
+  }
+  set stale {}
+  set wanted [split [string trim [read [set handle [open $generated]]]] "\n"]
+  close $handle
+  set configured [read [set handle [open signoff/sce.toml]]]
+  close $handle
+  foreach line $wanted {
+    if {![regexp {^sources\.(\w+) = } $line -> net]} {
+      error "unparsed line in $generated: $line"
+    }
+    if {[lsearch -exact [split $configured "\n"] $line] < 0} {
+      lappend stale $net
+    }
+  }
+  report "bump sources" [expr {[llength $wanted] == 2 && [llength $stale] == 0}] \
+    "[expr {[llength $wanted] - [llength $stale]}] of [llength $wanted] supplies in signoff/sce.toml as $generated gives them[expr {[llength $stale] ? ", stale: $stale" : ""}]"
+}
+
+if {[catch check_sources message]} {
+  puts "FAIL  bump sources could not be compared: $message"
+  incr failures
+}
 if {[catch run_checks message]} {
   puts "FAIL  check_floorplan could not run: $message"
   exit 1

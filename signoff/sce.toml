@@ -55,8 +55,8 @@ load_ff = 5
 # flow/floorplan.tcl writes from the bump array of the floorplan.
 [power]
 mode = "func"
-sources.VDD = [["M9", 42.840, 23.920], ["M9", 42.840, 29.920], ["M9", 42.840, 35.920], ["M9", 36.840, 23.920], ["M9", 36.840, 29.920], ["M9", 36.840, 35.920], ["M9", 42.840, 123.920], ["M9", 42.840, 129.920], ["M9", 42.840, 135.920], ["M9", 36.840, 123.920], ["M9", 36.840, 129.920], ["M9", 36.840, 135.920], ["M9", 92.840, 73.920], ["M9", 92.840, 79.920], ["M9", 92.840, 85.920], ["M9", 86.840, 73.920], ["M9", 86.840, 79.920], ["M9", 86.840, 85.920], ["M9", 142.840, 23.920], ["M9", 142.840, 29.920], ["M9", 142.840, 35.920], ["M9", 136.840, 23.920], ["M9", 136.840, 29.920], ["M9", 136.840, 35.920], ["M9", 142.840, 123.920], ["M9", 142.840, 129.920], ["M9", 142.840, 135.920], ["M9", 136.840, 123.920], ["M9", 136.840, 129.920], ["M9", 136.840, 135.920], ["M9", 192.840, 73.920], ["M9", 192.840, 79.920], ["M9", 192.840, 85.920], ["M9", 186.840, 73.920], ["M9", 186.840, 79.920], ["M9", 186.840, 85.920], ["M9", 242.840, 23.920], ["M9", 242.840, 29.920], ["M9", 242.840, 35.920], ["M9", 236.840, 23.920], ["M9", 236.840, 29.920], ["M9", 236.840, 35.920], ["M9", 242.840, 123.920], ["M9", 242.840, 129.920], ["M9", 242.840, 135.920], ["M9", 236.840, 123.920], ["M9", 236.840, 129.920], ["M9", 236.840, 135.920], ["M9", 292.840, 73.920], ["M9", 292.840, 79.920], ["M9", 292.840, 85.920], ["M9", 286.840, 73.920], ["M9", 286.840, 79.920], ["M9", 286.840, 85.920]]
-sources.VSS = [["M9", 32.840, 73.920], ["M9", 32.840, 79.920], ["M9", 32.840, 85.920], ["M9", 26.840, 73.920], ["M9", 26.840, 79.920], ["M9", 26.840, 85.920], ["M9", 82.840, 23.920], ["M9", 82.840, 29.920], ["M9", 82.840, 35.920], ["M9", 76.840, 23.920], ["M9", 76.840, 29.920], ["M9", 76.840, 35.920], ["M9", 82.840, 123.920], ["M9", 82.840, 129.920], ["M9", 82.840, 135.920], ["M9", 76.840, 123.920], ["M9", 76.840, 129.920], ["M9", 76.840, 135.920], ["M9", 132.840, 73.920], ["M9", 132.840, 79.920], ["M9", 132.840, 85.920], ["M9", 126.840, 73.920], ["M9", 126.840, 79.920], ["M9", 126.840, 85.920], ["M9", 182.840, 23.920], ["M9", 182.840, 29.920], ["M9", 182.840, 35.920], ["M9", 176.840, 23.920], ["M9", 176.840, 29.920], ["M9", 176.840, 35.920], ["M9", 182.840, 123.920], ["M9", 182.840, 129.920], ["M9", 182.840, 135.920], ["M9", 176.840, 123.920], ["M9", 176.840, 129.920], ["M9", 176.840, 135.920], ["M9", 232.840, 73.920], ["M9", 232.840, 79.920], ["M9", 232.840, 85.920], ["M9", 226.840, 73.920], ["M9", 226.840, 79.920], ["M9", 226.840, 85.920], ["M9", 282.840, 23.920], ["M9", 282.840, 29.920], ["M9", 282.840, 35.920], ["M9", 276.840, 23.920], ["M9", 276.840, 29.920], ["M9", 276.840, 35.920], ["M9", 282.840, 123.920], ["M9", 282.840, 129.920], ["M9", 282.840, 135.920], ["M9", 276.840, 123.920], ["M9", 276.840, 129.920], ["M9", 276.840, 135.920]]
+sources.VDD = [["M9", 45.000, 25.000], ["M9", 45.000, 31.000], ["M9", 45.000, 37.000], ["M9", 39.000, 25.000], ["M9", 39.000, 31.000], ["M9", 39.000, 37.000], ["M9", 45.000, 125.000], ["M9", 45.000, 131.000], ["M9", 45.000, 137.000], ["M9", 39.000, 125.000], ["M9", 39.000, 131.000], ["M9", 39.000, 137.000], ["M9", 95.000, 75.000], ["M9", 95.000, 81.000], ["M9", 95.000, 87.000], ["M9", 89.000, 75.000], ["M9", 89.000, 81.000], ["M9", 89.000, 87.000], ["M9", 145.000, 25.000], ["M9", 145.000, 31.000], ["M9", 145.000, 37.000], ["M9", 139.000, 25.000], ["M9", 139.000, 31.000], ["M9", 139.000, 37.000], ["M9", 145.000, 125.000], ["M9", 145.000, 131.000], ["M9", 145.000, 137.000], ["M9", 139.000, 125.000], ["M9", 139.000, 131.000], ["M9", 139.000, 137.000], ["M9", 195.000, 75.000], ["M9", 195.000, 81.000], ["M9", 195.000, 87.000], ["M9", 189.000, 75.000], ["M9", 189.000, 81.000], ["M9", 189.000, 87.000], ["M9", 245.000, 25.000], ["M9", 245.000, 31.000], ["M9", 245.000, 37.000], ["M9", 239.000, 25.000], ["M9", 239.000, 31.000], ["M9", 239.000, 37.000], ["M9", 245.000, 125.000], ["M9", 245.000, 131.000], ["M9", 245.000, 137.000], ["M9", 239.000, 125.000], ["M9", 239.000, 131.000], ["M9", 239.000, 137.000], ["M9", 295.000, 75.000], ["M9", 295.000, 81.000], ["M9", 295.000, 87.000], ["M9", 289.000, 75.000], ["M9", 289.000, 81.000], ["M9", 289.000, 87.000]]
+sources.VSS = [["M9", 35.000, 75.000], ["M9", 35.000, 81.000], ["M9", 35.000, 87.000], ["M9", 29.000, 75.000], ["M9", 29.000, 81.000], ["M9", 29.000, 87.000], ["M9", 85.000, 25.000], ["M9", 85.000, 31.000], ["M9", 85.000, 37.000], ["M9", 79.000, 25.000], ["M9", 79.000, 31.000], ["M9", 79.000, 37.000], ["M9", 85.000, 125.000], ["M9", 85.000, 131.000], ["M9", 85.000, 137.000], ["M9", 79.000, 125.000], ["M9", 79.000, 131.000], ["M9", 79.000, 137.000], ["M9", 135.000, 75.000], ["M9", 135.000, 81.000], ["M9", 135.000, 87.000], ["M9", 129.000, 75.000], ["M9", 129.000, 81.000], ["M9", 129.000, 87.000], ["M9", 185.000, 25.000], ["M9", 185.000, 31.000], ["M9", 185.000, 37.000], ["M9", 179.000, 25.000], ["M9", 179.000, 31.000], ["M9", 179.000, 37.000], ["M9", 185.000, 125.000], ["M9", 185.000, 131.000], ["M9", 185.000, 137.000], ["M9", 179.000, 125.000], ["M9", 179.000, 131.000], ["M9", 179.000, 137.000], ["M9", 235.000, 75.000], ["M9", 235.000, 81.000], ["M9", 235.000, 87.000], ["M9", 229.000, 75.000], ["M9", 229.000, 81.000], ["M9", 229.000, 87.000], ["M9", 285.000, 25.000], ["M9", 285.000, 31.000], ["M9", 285.000, 37.000], ["M9", 279.000, 25.000], ["M9", 279.000, 31.000], ["M9", 279.000, 37.000], ["M9", 285.000, 125.000], ["M9", 285.000, 131.000], ["M9", 285.000, 137.000], ["M9", 279.000, 125.000], ["M9", 279.000, 131.000], ["M9", 279.000, 137.000]]
 
 # Clock-domain crossings and asynchronous inputs (specification, section on clocks and resets)
 [[crossing]]
