@@ -254,9 +254,10 @@ letters. The cost figures of the specification were read, not recounted.
        match-advance loop, and the change adds about 570 flops and 3,600
        cells at synthesis. Timing and the die-area goal were not measured.
      - Minor (risk)
-     - Still open.
-     - CI's flow through global placement for area, and the next full
-       build for timing.
+     - Measured in the first full build of the change: the lanes' string
+       limit met setup, the die stayed at 52,488 um2 and utilization at
+       52.7%; the header walk missed setup (S1-7).
+     - Run R1.
    * - S1-6
      - At three lanes the vector set ``one_string`` hangs in encode mode.
        The RTL before this change hangs at the same beat.

@@ -19,8 +19,8 @@ block's grid, which the top level feeds from the bump array above it.
 The free M7 stripes are 28 tracks (1.792 um) wide every 84 tracks (5.376 um).
 Stripe ``k`` spans x = 0.816 + 5.376 k to 2.608 + 5.376 k um from the block's
 origin, tracks 13 + 84 k to 40 + 84 k, and the last one is cut by the east
-edge at 318.000 to 319.680 um (26 tracks). In run F2 that gives 1,678 of the
-4,995 M7 tracks (33.6%). The obstruction stops 0.016 um short of each stripe,
+edge at 323.376 to 324.000 um (10 tracks). On the 324.0 um wide block of
+run R1 that gives 1,690 of the 5,063 M7 tracks (33.4%). The obstruction stops 0.016 um short of each stripe,
 so that a wire on the stripe's outer track keeps its spacing. ``make views``
 lists the ranges in ``reports/views_m7.txt`` and stops if any M7 shape of the
 block lies in a stripe.
@@ -62,10 +62,65 @@ Clocks and resets
 * ``tck`` is 50 MHz and asynchronous to ``clk`` in functional use. In scan
   shift the tester drives it with ``clk``'s 10 ns waveform. In capture it
   pulses ``clk`` or ``tck`` in a capture cycle, never both.
+
+Clock insertion delay and skew, as seen from the pins of the routed block
+(run R1, SS, late arrivals with the constraints' derates, from
+``scripts/check_clock.tcl`` on the final database and its SPEF):
+
+=====================  ======  ==========  ==========  ==========
+Sinks                  Count   Earliest    Mean        Latest
+=====================  ======  ==========  ==========  ==========
+``clk``, all           17,104  363.6 ps    395.9 ps    442.2 ps
+``clk``, SRAM pins     10      385.3 ps    420.1 ps    442.2 ps
+``tck``, all           50      100.6 ps    102.0 ps    103.5 ps
+=====================  ======  ==========  ==========  ==========
+
+The port budgets below count from the clock arrival at a register of the
+block that lies nearest the mean arrival of its clock (the constraints'
+``-reference_pin``), so a top level that times the block from its Liberty
+model sees the tree's latency in the model's arcs and must not add it
+again. In flat timing the block's hold margin is what its own sign-off
+leaves: +5.4 ps at FF (shift and capture, +6.2 ps in func) and +32.6 ps
+at SS (run R1). The block is closed with at least 5 ps of hold in every
+mode, the margin that flat timing at the chip level takes.
+
+Reset order and minimum lengths:
+
 * ``rst_n`` is synchronised inside the block. Hold it low for at least four
-  ``clk`` cycles.
-* ``trst_n`` must be low at power-up, and must be released with ``tms`` held
-  at 1. It needs no clock.
+  ``clk`` cycles. ``s_axis_tready`` rises 258 to 300 cycles after its release,
+  once the memory clear has ended.
+* ``trst_n`` must be low at power-up, for at least 10 ns; it needs no clock.
+  Hold ``tms`` at 1 for at least one ``tck`` rising edge on each side of its
+  release, so that the TAP stays in Test-Logic-Reset.
+* The two resets are independent. The memory clear follows the release of
+  ``rst_n`` and does not wait for ``trst_n``. A common order at power-up is
+  both low, ``clk`` and ``tck`` running, ``trst_n`` released with ``tms`` at 1,
+  then ``rst_n`` released.
+
+Port budgets
+------------
+
+Budgets are external delays in ps against the 1,000 ps period of ``clk``
+(20,000 ps of ``tck``), from the functional constraints; the block meets
+the rest of the period inside. The minimum external delay is 0 on every
+port, so the block needs no hold time from the chip beyond its own.
+
+==================================================  ======  =========  =============================
+Ports                                               Mode    External   Clock
+==================================================  ======  =========  =============================
+``s_axis_tdata``, ``_tkeep``, ``_tuser``,           func    400 in     ``clk``
+``_tlast``, ``_tvalid``
+``s_axis_tready``                                   func    400 out    ``clk``
+``m_axis_tdata``, ``_tkeep``, ``_tuser``,           func    500 out    ``clk``
+``_tlast``, ``_tvalid``
+``m_axis_tready``                                   func    500 in     ``clk``
+``scan_in[i]``, ``scan_out[i]``                     func    450        ``clk`` (held by ``scan_en``)
+``tms``, ``tdi``, ``tdo``                           all     9,000      ``tck``
+``rst_n``, ``trst_n``                               all     0          recovery only, 1,000 ps max
+==================================================  ======  =========  =============================
+
+In shift and capture the period is 10 ns and the same budgets apply to a
+10 ns cycle (see the mode constraints delivered with the views).
 
 Test
 ----
@@ -73,18 +128,53 @@ Test
 * Scan: sixteen chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with
   ``scan_en`` high. Every flop of the block is on a chain. ``trst_n`` is
   held at 1 during scan shift and capture. The chain order is delivered as a
-  hand-off file. Each chain holds 1,029 or 1,030 flops in run F2, and the data inverts at
-  every flop (the scan flops shift from ``QN``) but not at the lockup latches.
-  The scan ports are placed along the south edge where each chain ends, so
-  their positions come from the LEF abstract, not from a fixed pitch.
-* MBIST: through the TAP, as the interface page describes. A run on all ten
-  macros takes about 2,900 ``clk`` cycles at 1.0 GHz.
+  hand-off file. Each chain holds 1,062 or 1,063 flops in run R1 (138 lockup latches in all), and the data
+  inverts at every flop (the scan flops shift from ``QN``) but not at the
+  lockup latches. The scan ports are placed along the south edge where each
+  chain ends, so their positions come from the LEF abstract, not from a
+  fixed pitch.
+* Shift: drive ``tck`` with ``clk``'s waveform (10 ns, same edges), since
+  chains pass between the two domains through lockup latches. Hold
+  ``trst_n`` at 1 and ``rst_n`` at 1.
+* Capture: ``scan_en`` low, then pulse ``clk`` or ``tck``, one of them in a
+  capture cycle, never both, since the capture constraints time the two
+  clocks as asynchronous.
+* MBIST through the TAP (instruction and register layout on the interface
+  page): reset the TAP with ``trst_n`` low and ``tms`` at 1; load
+  MBIST_CTRL (``1000``) and shift ``01`` (select); shift ``11`` (select and
+  run); wait at least 2,900 ``clk`` cycles; load MBIST_STAT (``1001``) and
+  shift out 21 bits until bit 0 (done) reads 1; bits 10:1 give pass and bits
+  20:11 fail, one a macro. Then shift ``00`` into MBIST_CTRL: the engine
+  leaves reset and clears its memories before it accepts a packet. The
+  netlist simulation of this sequence on run R1's final netlist took
+  2,860 ``clk`` cycles from run to done, and 3,340 from the select to done
+  (``runs/r1_clean_build.rst``).
 
-Power
------
+Power, bumps and the drop budget
+--------------------------------
 
-The block has one supply pair, VDD and VSS. The grid is sized for bumps at a
-50 um pitch with VDD and VSS alternating, and the static drop limit of the
-specification (3% per rail at 1.25 times the sustained encode power) is
-shared with the levels above: the top level must add its own drop to the
-block's figure in the README.
+The block has one supply pair, VDD and VSS. It is fed from bumps at a 50 um
+pitch over the block, 6 by 3 on its 324 by 162 um outline, VDD and VSS
+alternating in both directions. Under each bump's 16 um pad the block has a
+VDD and a VSS rail on M9, 5 um either side of the bump column, each of two
+1.92 um straps; M8 straps at a 5.4 um pitch tie the M9 rails to the M6 and
+M5 straps of the core, and the macros take their supply from M5 on their M4
+pins. The sign-off analysis feeds the grid at three points along each M9
+strap under a pad of the right supply.
+
+The specification allows 3% static drop per rail at 1.25 times the power of
+the sustained encode workload, which is 2.4% at the workload's power. The
+drop of the bump, package and chip levels adds to the block's own: the
+block's share is its measured figure, 2.15% on VDD and 1.41% on VSS
+(run R1), and the chip levels must stay within the rest. The peak lies
+at the single-count macro in the north-east corner on VDD, about 60 um from the nearest VDD bump, and under lane 0's first-byte table on VSS (``runs/sce_drop_map.png`` shows both rails, VDD above).
+
+Memories
+--------
+
+The ten SRAM macros have only a typical timing view. The constraints derate
+their cell delays by 10% late and early at every corner (5% for the rest of
+the block), and every figure that includes an SRAM path (setup and hold at
+SS and FF, the Liberty models' arcs through the macros, the MBIST timing)
+rests on that view. Their power in the drop analysis is the
+specification's fixed charge per macro, not a model.

@@ -231,3 +231,13 @@ database.
      - --
      - --
      - ``b6_walk_latch.rst``
+   * - R1 make signoff from a clean checkout
+     - ``909985c``
+     - GDS, views, sign-off, own scripts
+     - -125.3
+     - -2,613
+     - FF +5.4
+     - 0
+     - 0
+     - 52.7% at the end
+     - ``r1_clean_build.rst``

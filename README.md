@@ -8,56 +8,57 @@ followed by the packed codes. It is implemented flat in ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) with ten SRAM macros, full muxed-D scan in sixteen chains, and
 MBIST through an IEEE 1149.1 TAP.
 
-The block is not signed off. The RTL was reopened so that the sample keeps
-its string boundaries (design review S1) and is frozen again at commit
-`2bf7e52`, and the flow gained synthesis that keeps the RTL's register names,
-synchroniser-aware scan stitching, a clock tree built without macro
-avoidance, and hand-off views. None of this has been built to a routed
-database yet: the layout figures below come from run F2 (RTL `1132280`),
-whose whole sign-off run failed on register pairing with the RTL, two
-synchroniser first stages that feed a lockup latch, and one FF hold path
-7.9 ps short. `signoff/pending` lists every open item with its figure.
+The block is not signed off. Run R1, the first `make signoff` from a clean
+checkout (commit `909985c`, RTL `2bf7e52`), built synthesis to GDS, the
+views, the sign-off run and the own scripts. Every check passed except
+setup, the committed views, and rows of `signoff/pending` and the bump feed
+points that the build had outgrown (see Targets). It missed setup at SS by
+125.3 ps, all of it in the builder's header walk, where a sample ring read
+fed the header decode in one cycle (design review S1-7). The RTL was
+therefore reopened once more: the walk now latches the header bytes in a
+cycle of their own (commit `4c88fa9`, run B6), and the same flow reaches
++7.5 ps at SS after the tree with it (run P10), where R1 had -130.9 ps. The
+next `make signoff` builds that RTL; the views in `views/` are R1's.
+`signoff/pending` lists every open item with its figure.
 
-![Layout of sce after routing, run F2](runs/sce_route.png)
+![Layout of sce after routing, run R1](runs/sce_route.png)
 
 ## Targets
 
-Figures come from the runs in `runs/runs.rst`. B5 is the bench, mutant and
-coverage check of the current RTL (commit `2bf7e52`, run by `make test`). F2
-is the second build (RTL `1132280`, the flow of commit `ab849b3` with the ECO
-stage of `3727a03`), and "F2 sign-off" the whole sign-off run on it
-(`runs/signoff.csv`). P9 is the flow of commit `e3eaed8` through global
-placement, C1 the clock and power analysis of F2. The SRAM views are
-typical-only fakeram models, so every timing and power figure that involves
-a macro is an estimate.
+Figures come from the runs in `runs/runs.rst`. R1 is `make signoff` on a
+clean checkout of commit `909985c` (`runs/r1_clean_build.rst`; its
+recorded figures are in `runs/signoff.csv`). B6 is the bench, mutant and
+coverage check of the current RTL (commit `4c88fa9`), and P10 the flow on
+the RTL of `a5a91e2` (the latch without the two review fixes) through the
+tree stage. The SRAM views are typical-only fakeram models, so every timing
+and power figure that involves a macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Encode rate, 8 to 128-byte strings | at least 1,900 lookups per kcycle | 1,978 | B5 |
-| Encode rate, 64-byte and 1 KB strings | none (design review R1) | 1,967 and 1,767 | B5 |
-| Table build, full 8 KB sample | at most 80,000 cycles | 45,927 (text), 61,016 worst (two 4,094-byte strings of random bytes), 48,937 for 8,192 empty strings | B5 |
-| Compression of short strings (design review S1) | no symbol across strings | 4,096 strings `ab`: 8,192 CODE bytes for 8,192 bytes (20,480 with RTL `1132280`); short strings from a small set: 6,000 (7,214) | B5 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 in control logic | B5 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | B5 |
-| Setup, every mode, SS, 5% OCV | slack at least 0 | +19.3 ps | F2 sign-off |
-| Hold at SS, TT and FF | slack at least 0 | -7.9 ps at FF on one path in every mode, behind a leaf clock buffer 50 um from its parent (listed) | F2 sign-off, C1 |
-| Routing, DRC and LVS | no violation, M1 to M7 | 0 detailed-route violations, 0 antenna violations; routing, drc and lvs checks pass | F2 sign-off |
-| RTL comparison | every register paired | 491 registers and 268 macro inputs differ (listed); every item passes on the netlist at global placement with the new synthesis | F2 sign-off, P9 |
-| SLVT share | at most 35% of instances | 2.7% of 100,908 instances | F2 |
-| Static IR drop | 2.4% at the workload's power | 2.39% on VDD, 2.04% on VSS | F2 sign-off |
-| Power at the workload | none (plan 65 mW) | 105.3 mW at TT: clock network 19.0, sequential 19.0, combinational 8.0, macros 25.8 and a fixed 33.0 for the ten macros | F2 sign-off, C1 |
-| Die area | 50,780 to 52,850 um2 | 51,098 um2 (319.68 x 159.84 um) | F2 sign-off |
-| Utilization | 52% within one point | 53.1% at the end (listed); 52.1% projected with the tree | F2, P9 |
-| Instances | 100,000 (limit) | 92,055 cells at synthesis, 100,908 at the end | F2 |
-| Clock insertion and spread | spread at most 100 ps (own) | `clk` 375.8 to 497.9 ps at SS, 122.1 ps (listed); `tck` 95.7 to 97.6 ps | C1 |
-| March C-, ten macros, through the TAP | under 10,000 cycles, pass bits set | 2,860 cycles from run to done, every pass bit set, the faulty macro flagged; on the final netlist | F2 |
-| Sixteen scan chains | lengths within 2%, hops up to 30 um | 1,029 to 1,030 flops, hops up to 37.4 um in F2; 1,062 to 1,063 flops with the current RTL and stitching, hops up to 33.9 um next to the pulled ends of chain 4 (listed) | F2, B5 |
-| Synchroniser first stages | each feeds only its second stage | 2 feed a lockup latch in F2 (listed); 0 with the new stitching | F2 sign-off, P9, B5 |
-| Lockup latches | where a chain changes domain or gate branch | 148, one at each change (138 in B5) | F2, B5 |
-| Chain flush (0011) and random load | every chain | passes on the final netlist | F2 |
-| Four-state reset | no control output unknown | passes on the final netlist, also with `tck` at 0 and `trst_n` low | F2 |
-| GDS | streamed with every signal via | 1,155,884 signal vias, the fakeram macros as empty cells (LEF only in the kit) | F2 |
-| Whole sign-off run | SIGNOFF PASS | FAIL: 19 checks passed; rtl, crossings and slack open (listed) | F2 sign-off |
+| Encode rate, 8 to 128-byte strings | at least 1,900 lookups per kcycle | 1,978 | B6 |
+| Encode rate, 64-byte and 1 KB strings | none (design review R1) | 1,967 and 1,766 | B6 |
+| Table build, full 8 KB sample | at most 80,000 cycles | 46,043 (text), 61,016 worst (two 4,094-byte strings of random bytes), 57,129 for 8,192 empty strings | B6 |
+| Compression of short strings (design review S1) | no symbol across strings | 4,096 strings `ab`: 8,192 CODE bytes for 8,192 bytes; short strings from a small set: 6,000 | B6 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 in control logic | B6 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | B6 |
+| Setup, every mode, SS, 5% OCV | slack at least 0 (issue: +10 ps) | 125.3 ps in R1, all in the header walk (listed); +7.5 ps after the tree with the latched walk | R1, P10 |
+| Hold at SS, TT and FF | slack at least 0 (issue: +5 ps) | +5.4 ps at FF in shift and capture, +6.2 ps at FF in func and mbist, +18.6 ps at TT, +32.6 ps at SS | R1 |
+| Routing, DRC and LVS | no violation, M1 to M7 | 0 detailed-route violations, 0 antenna violations; the routing, drc and lvs checks pass | R1 |
+| RTL comparison | every register paired | every register and macro input paired; 5 of 52,546 compare points rest on 20,000 random cycles | R1 |
+| Crossings | each synchroniser first stage feeds only its second stage | passes | R1 |
+| SLVT share | at most 35% of instances | 4.3% of 104,540 instances | R1 |
+| Static IR drop | 2.4% at the workload's power (issue: 2.2%) | 2.15% on VDD, 1.41% on VSS, at the bumps of the 324 um die (a rerun of the `ir` check; the whole run fed the old die's bumps and stopped, listed) | R1 |
+| Power at the workload | none (plan 65 mW) | 106.8 mW at TT (sign-off power check), 33 mW of it the fixed charge for the ten macros | R1 |
+| Die area | 50,780 to 52,850 um2 | 52,488 um2 (324.0 x 162.0 um) | R1 |
+| Utilization | 52% within one point | 52.7% at the end | R1 |
+| Instances | 100,000 planned | 86,227 cells without buffers and ties (sign-off bar 150,000), 104,540 instances in all | R1 |
+| Clock insertion and spread | spread at most 100 ps (own) | `clk` 363.6 to 442.2 ps at SS, 78.5 ps (flops 75.7, lockup latches 71.2, SRAM pins 56.8); `tck` 100.6 to 103.5 ps | R1 |
+| March C-, ten macros, through the TAP | under 10,000 cycles, pass bits set | 2,860 cycles from run to done, every pass bit set, the faulty macro flagged; on the final netlist | R1 |
+| Sixteen scan chains | lengths within 2%, hops up to 30 um | 1,062 to 1,063 flops, 138 lockup latches, no hop over 30 um (1,063 to 1,064 flops and 26.7 um with the current RTL at global placement, CI) | R1 |
+| Chain flush (0011) and random load | every chain | passes on the final netlist | R1 |
+| Four-state reset | no control output unknown | passes on the final netlist, also with `tck` at 0 and `trst_n` low | R1 |
+| Routing and ECO | ECO routes only what changed | route 1 h 51 min and 40.9 GB, ECO 58 min and 42.6 GB: the ECO's detailed routing still sweeps the die (listed as open) | R1 |
+| Whole sign-off run | SIGNOFF PASS | FAIL: 23 checks pass; rtl and crossings failed only on their stale pending rows, ir on the old die's bump feed points (2.15% with the new ones), rebuilt on F2's views; slack open (setup) | R1 |
 
 ## Lanes and size
 
@@ -83,59 +84,45 @@ their read multiplexers) and in each lane's four 64-byte beat buffers.
 
 ## RTL freeze
 
-The RTL is frozen at commit `2bf7e52`. It was reopened from `1132280` for
-one reason, the sample's string boundaries (design review S1): the SAMPLE
-packet now carries each string behind a one- or two-byte length header, the
-builder walks the headers once a build to find the string state at each
-segment cut, and each lane context stops a match at the string's end and
-starts a new pair chain at each string. The same change removed the pair
-count's limit, which no round can reach (design review F2-5), and fixed an
-empty sample after a moved cut, which the review of the change found. The
-change adds about 3,600 cells at synthesis. Run F2 measured 25,311 um2 of
-cells and macros after the clock tree in a core of 311.04 x 155.52 um.
+The RTL is frozen at commit `4c88fa9`. It was reopened from `1132280` for
+the sample's string boundaries (design review S1): the SAMPLE packet carries
+each string behind a one- or two-byte length header, the builder walks the
+headers once a build to find the string state at each segment cut, and each
+lane context stops a match at the string's end and starts a new pair chain
+at each string. That change removed the pair count's limit (design review
+F2-5) and fixed an empty sample after a moved cut. It was reopened once more
+after run R1, for timing alone (design review S1-7): the header walk reads a
+ring beat, latches the two header bytes, and decodes them in the next cycle,
+one cycle more a string. An independent review of that change found no
+functional fault; its two small findings (an unreachable guard and a byte
+index past the beat) are in `4c88fa9`.
 
 ## What is open
 
-Nothing since run F2 has been routed. The next `make signoff` from a clean
-checkout builds the current RTL and flow to GDS, and must show:
-
-- The RTL comparison with the synthesis that keeps the names (it passes at
-  global placement, run P9), and the crossings check with the new stitching
-  (the chain check passes, run P9).
-- Hold at FF with margin behind the tree built without macro avoidance.
-  At the tree stage (run C1) `clk` still spreads 145.7 ps over the flops
-  against 100 ps, where tree buffers that the tree builder placed on a macro
-  were legalized far from their leaves.
-- Utilization within 51 to 53% (F2 53.1%), the die area with the larger RTL,
-  and timing on the new paths of the string limit and the header walk.
-- The `rebuilt` check against `views/`, which holds F2's LEF and Liberty
-  until the views are made again from the signed-off database.
-
-Known and not yet worked:
-
-- With the current RTL's placement (run B5) chain 4 has two hops of 33.3
-  and 33.9 um next to its ends, because the stitching pulls only the end
-  flop towards a port that lies beyond reach of the chain's strip. The
-  pull must move a short run of the chain's end.
-
-- Static drop 2.39% on VDD against 2.4%, with no margin. pdngen leaves out
-  any M9 strap within about 1.3 um of another on the same rail (two straps a
-  rail where three are asked for), in the three arrangements tried at the
-  floorplan. The drop map has not been committed.
-- Power 105.3 mW against the plan's 65 mW. Of that, 33 mW is the fixed
-  charge for the macros; the lane and packer clock gates stay open for the
+- Setup: R1 misses by 125.3 ps at SS in the header walk. The latched walk
+  reaches +7.5 ps after the tree (P10), short of the +10 ps asked for, and
+  has not been routed. The next `make signoff` builds it; the final RTL
+  (`4c88fa9`) adds two small changes to P10's and was not built.
+- The views in `views/` are R1's and will differ from the next build's, so
+  the `rebuilt` check stays open until they are made again.
+- Power 106.8 mW at TT against the plan's 65 mW. The lane and packer clock gates stay open for the
   whole column, and the builder's gate opens for every packer read (run C1
-  gives the proposals).
-- The ECO stage's detailed routing takes the whole die (38 GB in its first
-  iteration in F2), so it cannot run beside a sign-off run.
+  gives the proposals, none built; the RTL is frozen).
+- The ECO stage's detailed routing takes the whole die (40.8 GB in its first
+  iteration in R1, 42.6 GB peak), so it cannot run beside a sign-off run.
+  OpenROAD's detailed router has no option that limits it to given nets.
 - An empty first sample from random flop values is fixed by the same gate
   as S1-1 but is not covered by a bench run, and at three lanes the set
-  `one_string` hangs in encode mode, also with the RTL before the change
-  (design review S1-6).
-- Two mutants survive the bench (run B5). One holds the packer's clock gate
-  open after reset, which no port can see, since the gate only saves
-  power. The other resets ingest's `string_pending` to 1; whether a port can
-  see it has not been worked out, so it has no better test yet.
+  `one_string` hangs in encode mode, also with the RTL before the string
+  boundaries (design review S1-6). One lane has not been run since the
+  walk's latch cycle.
+- Two mutants survive the bench (run B6). One holds the packer's clock gate
+  open after reset, which only costs power. The other resets ingest's
+  `string_pending` to 1; no port can see it, because the stray string it
+  hands off after a reset reaches no lane and no packer and only moves the
+  next context choice (`runs/b6_walk_latch.rst`).
+- Release 1.0 has not been made: it waits for a signed-off build of the
+  frozen RTL.
 
 ## Using it
 
@@ -166,8 +153,9 @@ database, cover what the sign-off command does not measure:
 | `scripts/check_targets.tcl` | SLVT share, utilization, clock insertion delay and spread at the registers |
 | `scripts/check_clock.tcl` | `clk` and `tck` arrival and spread by sink group (flops, SRAM clock pins, lockup latches, each gated branch), against 100 ps |
 | `scripts/power_breakdown.tcl` | Power by component and by unit at TT, with the sign-off run's workload activity |
+| `scripts/drop_map.py` | Draws the sign-off run's static drop of each rail as a picture (`reports/drop_map.png`) |
 
-`views/` holds the LEF abstract and the three Liberty models of run F2, which
+`views/` holds the LEF abstract and the three Liberty models of run R1, which
 `make views` writes; the sign-off run's `rebuilt` check compares them with the
 ones it finds in the build folder.
 
