@@ -84,8 +84,9 @@ ir``, its own output folder) passes: 2.15% on VDD at the single-count macro
 in the north-east corner and 1.41% on VSS, against 2.4%. The floorplan
 check now compares the configuration's feed points with the floorplan's.
 
-The project's own scripts, run beside the sign-off run on the same final
-netlist and database:
+The project's own scripts on the final netlist and database (``make
+signoff`` ran them after the sign-off run; a run of the same scripts beside
+it gave the same figures):
 
 =====================  ===================================================
 Script                 Result
@@ -107,3 +108,10 @@ check_clock            ``clk`` 363.6 to 442.2 ps at SS (78.5 ps), flops
 
 The clock leaves regrouped at the tree stage (run C2) and the routed wires
 brought the spread under 100 ps in every group, where F2 had 122.1 ps.
+
+``power_breakdown.tcl`` gives 73.2 mW from Liberty at TT with the workload's
+activity (clock network 19.0, sequential 19.6, combinational 8.8, macros
+25.8), to which the limits add 33 mW for the ten macros. By unit, the
+builder takes 34.7 mW, each lane about 25, ingest 16.2 and the packer 4.4.
+``make signoff`` exited with an error, because the sign-off run failed and
+two own scripts failed on rows of ``signoff/pending`` that R1 meets.
