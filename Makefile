@@ -14,7 +14,7 @@ SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constr
 STAGE_ENV := BUILD_DIR=$(BUILD_DIR) RTL_DIR=$(RTL_DIR) LANES=$(LANES) TMPDIR=/tmp
 
 .PHONY: synth floorplan global_place place mode-timing check-chains cts route eco final gds views check-floorplan early clean test model-test bench-check
-.PHONY: signoff signoff-scripts FORCE
+.PHONY: signoff signoff-scripts bench-lanes FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -130,6 +130,16 @@ test:
 
 model-test:
 	python3 model/test_model.py
+
+# The bench at other lane counts, against vector sets generated for each. Every count
+# runs even when an earlier one fails, and the target fails if any did.
+LANES_LIST ?= 1 3
+bench-lanes:
+	status=0; \
+	for lanes in $(LANES_LIST); do \
+	  scripts/bench_lanes.sh $$lanes build/bench_lanes/$$lanes || status=1; \
+	done; \
+	exit $$status
 
 bench-check:
 	signoff run signoff/sce.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/sce.bench

@@ -239,9 +239,8 @@ letters. The cost figures of the specification were read, not recounted.
      - Minor
      - The specification gives the estimate's minimum at ``N = S / 2`` and
        the one-lane worst case.
-     - Bench run ``build_worst`` at two lanes only. One lane was run
-       outside the project's runs, before the walk's latch cycle (S1-7),
-       which adds one cycle a string and has not been run at one lane.
+     - Bench run ``build_worst`` at two lanes, and at one lane in run B7
+       (``make bench-lanes``): 77,564 cycles for 8,192 empty strings.
    * - S1-4
      - Stale text: R2 and the cycle budget named strings that no longer
        fit behind a header, and the one-byte header was said to carry any
@@ -262,8 +261,12 @@ letters. The cost figures of the specification were read, not recounted.
      - At three lanes the vector set ``one_string`` hangs in encode mode.
        The RTL before this change hangs at the same beat.
      - Serious at three lanes
-     - Still open. The block is built with two lanes.
-     - Nothing yet.
+     - Still open. The block is built with two lanes. The cause is known:
+       each lane context starts with 32 segment credits, while the packer
+       gives a context ``256 / (4 LANES)`` rows of the reorder store, 21
+       at three lanes, so a context that runs ahead overwrites its own
+       unread rows and its occupancy count wraps to 0.
+     - Run B7 at three lanes reproduces the hang and the cause.
    * - S1-7
      - The header walk decoded a header from the ring beat in the cycle
        after its read: the SRAM's access, a 32-way byte selection, the

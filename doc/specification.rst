@@ -235,7 +235,7 @@ case at about 85,200 cycles without spills by this estimate. The estimate
 reads high: at two lanes it gives 64,700 for 8,192 empty strings, where the
 bench measures 57,129, and at one lane the same set measured 69,372
 cycles before the walk took its latch cycle, which adds 8,192 to about
-77,600. One lane has not been run since that change. The bench also prints
+77,600, and measures 77,564 with it (run B7). The bench also prints
 ``build_cycles`` for 8,192 empty strings (57,129 cycles at two lanes), for
 4,096 strings ``ab`` and for a column of short strings.
 

@@ -241,3 +241,13 @@ database.
      - 0
      - 52.7% at the end
      - ``r1_clean_build.rst``
+   * - B7 bench at one and three lanes
+     - ``4b8e186``
+     - RTL bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``b7_lanes.rst``

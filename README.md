@@ -114,8 +114,11 @@ index past the beat) are in `4c88fa9`.
 - An empty first sample from random flop values is fixed by the same gate
   as S1-1 but is not covered by a bench run, and at three lanes the set
   `one_string` hangs in encode mode, also with the RTL before the string
-  boundaries (design review S1-6). One lane has not been run since the
-  walk's latch cycle.
+  boundaries (design review S1-6). Run B7 found the cause: a lane context
+  starts with 32 segment credits, but at three lanes the packer gives it
+  only 21 rows of the reorder store. At one lane every bench run passes but
+  the three that assume two lanes: the rate, the sets that put a header on
+  a two-lane cut, and the ten MBIST pass bits (B7).
 - Two mutants survive the bench (run B6). One holds the packer's clock gate
   open after reset, which only costs power. The other resets ingest's
   `string_pending` to 1; no port can see it, because the stray string it
@@ -137,6 +140,7 @@ The tools are those of this machine: `signoff` (the project's sign-off),
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco`, `final`, `gds` | Flow stages into `build/sce/`; a stage runs again only when its inputs' content changes. `eco` repairs slew, setup and hold on the routed database and routes the changed nets again |
 | `make views` | Hand-off views of the final database into `build/sce/views/`: LEF abstract with the free M7 stripes, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode and the chain order |
 | `make signoff` | A clean build to GDS and the views, then `signoff run signoff/sce.toml` and the project's own scripts |
+| `make bench-lanes` | The bench at one and three lanes (`LANES_LIST`), with vector sets made by the model for each count; not part of `make test` |
 | `make check-floorplan`, `make check-chains` | Hold the globally placed design to the floorplan, scan and chain targets |
 | `make mode-timing` | Setup slack of each mode on the placed database |
 | `python3 model/make_cases.py` | Writes the bench's vector sets into `tests/cases/` from the reference model |
