@@ -261,12 +261,17 @@ letters. The cost figures of the specification were read, not recounted.
      - At three lanes the vector set ``one_string`` hangs in encode mode.
        The RTL before this change hangs at the same beat.
      - Serious at three lanes
-     - Still open. The block is built with two lanes. The cause is known:
-       each lane context starts with 32 segment credits, while the packer
-       gives a context ``256 / (4 LANES)`` rows of the reorder store, 21
-       at three lanes, so a context that runs ahead overwrites its own
-       unread rows and its occupancy count wraps to 0.
-     - Run B7 at three lanes reproduces the hang and the cause.
+     - Each lane context started with 32 segment credits, while the
+       packer gives a context ``256 / (4 LANES)`` rows of the reorder
+       store, 21 at three lanes, so a context that ran ahead overwrote its
+       own unread rows and its occupancy count wrapped to 0. The top level
+       now derives one figure, the rows of a context capped at 32, and
+       passes it to the lane as its starting credit and to the packer as
+       its region size. An assertion in the packer fails a write into a
+       full region. The two-lane netlist is unchanged, byte for byte.
+     - Run B7: at three lanes ``one_string``, ``long1k`` and
+       ``ring_reuse`` hang before the fix and pass after it. The assertion
+       fires on a three-lane copy whose credits start at 32.
    * - S1-7
      - The header walk decoded a header from the ring beat in the cycle
        after its read: the SRAM's access, a 32-way byte selection, the

@@ -182,7 +182,7 @@ lanes, while every context of the lane has work. A lookup consumes 1 to 8
 input bytes and emits one code or one escape pair. Each string goes to a
 free context, an idle one first, and the codes still leave in input order.
 Each context can hold 32 finished segments (up to 480 code bytes) ahead of
-the packer, so strings whose codes fit in that, about 240 bytes of
+the packer at one and two lanes, and 21 at three, so strings whose codes fit in that, about 240 bytes of
 incompressible data or 1 KB of text, run at nearly full rate. Beyond that,
 the contexts behind the oldest string fill their segments and wait, and the
 rate approaches one lookup every four cycles for each string longer than 480

@@ -301,7 +301,10 @@ bytes, 67:64 length, 82:68 gain, 91:83 token ``a``, 100:92 token ``b``
 (511 for a single).
 
 Reorder store (heap memory while encoding): context ``k`` owns rows
-``32k`` to ``32k + 31`` as a circular buffer of segments. A row holds one
+``Rk`` to ``Rk + R - 1`` as a circular buffer of segments, where ``R`` is
+``256 / (4 x LANES)`` rounded down and capped at 32. That is 32 rows at one
+and two lanes and 21 at three. The rows from ``4 x LANES x R`` upward are not
+used (128 to 255 at one lane, 252 to 255 at three). A row holds one
 segment as it appears in the CODE record: byte 0 the header, bytes 1 to 15
 the code bytes.
 
@@ -349,8 +352,10 @@ one beat ahead and gives the ring a beat back once it has passed it.
 
 In encode mode each context fills a segment row with its code bytes and
 sends it to the packer when the row holds 15 bytes or its string ends. Each
-context holds a credit of 32 rows, returned one by one as the packer reads
-them, so the reorder store never overflows. A context that lacks credit
+context starts with one credit for each of the ``R`` rows of its region (32
+at two lanes, 21 at three), and the packer returns them one by one as it
+reads the rows, so the reorder store never overflows. The cap of 32 rows
+keeps the credits within the lane's six-bit counter. A context that lacks credit
 passes its turn without stalling the lane. The packer only waits on the
 context of the oldest string, whose earlier rows have all been read, so that
 context always has room and the engine cannot deadlock.

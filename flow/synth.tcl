@@ -12,13 +12,13 @@ foreach lib [concat $slow_libs $macro_libs] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-# Elaborate the RTL
-read_slang -j 4 --keep-hierarchy --top sce -G LANES=$lanes {*}[lsort [glob $rtl_dir/*.sv]]
+# Elaborate the RTL without its assertions. Their cells, though removed before mapping, would
+# renumber every later cell and so change the mapped netlist.
+read_slang -j 4 --keep-hierarchy --ignore-assertions --top sce -G LANES=$lanes {*}[lsort [glob $rtl_dir/*.sv]]
 
 # Drop initial values, which no ASAP7 flop can hold
 setattr -unset init
 hierarchy -check -top sce
-chformal -remove
 delete {t:$print}
 
 # Keep each unit as a module until mapping, so that units report their own cells

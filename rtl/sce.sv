@@ -34,6 +34,10 @@ module sce #(
   localparam int CW = $clog2(CONTEXTS);
   localparam int MACROS = 6 + 2 * LANES;
 
+  // Reorder store rows of a context, which are also its segment credits. Cap them at 32, because
+  // the 64 rows of one lane would overflow the lane's six-bit credit counter.
+  localparam int CONTEXT_ROWS = 256 / CONTEXTS < 32 ? 256 / CONTEXTS : 32;
+
   // Chains are stitched after placement
   assign scan_out = '0;
 
@@ -363,7 +367,8 @@ module sce #(
 
     sce_lane #(
       .LANE  (lane),
-      .LANES (LANES)
+      .LANES (LANES),
+      .ROWS  (CONTEXT_ROWS)
     ) u_lane (
       .clk                  (clk_lane[lane]),
       .rst                  (func_rst),
@@ -413,7 +418,8 @@ module sce #(
 
   // Output packer
   sce_packer #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .ROWS  (CONTEXT_ROWS)
   ) u_packer (
     .clk                 (clk_packer),
     .rst                 (func_rst),

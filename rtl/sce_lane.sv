@@ -1,7 +1,8 @@
 // Encoder lane
 module sce_lane #(
   parameter int LANE  = 0,
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int ROWS  = 32
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -58,7 +59,7 @@ module sce_lane #(
   localparam int CW = $clog2(4 * LANES);
   localparam logic [CW-1:0] CONTEXT_BASE = CW'(4 * LANE);
   localparam logic [3:0] LINE_DEPTH = 4'd4;
-  localparam logic [5:0] CREDIT_START = 6'd32;
+  localparam logic [5:0] CREDIT_START = 6'(ROWS);
 
   // Long-symbol hash slot of the first three bytes
   function automatic logic [7:0] long_hash(input logic [23:0] bytes);

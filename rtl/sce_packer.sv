@@ -1,6 +1,7 @@
 // Output packer
 module sce_packer #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int ROWS  = 32
 ) (
   input  logic                           clk,
   input  logic                           rst,
@@ -44,7 +45,6 @@ module sce_packer #(
   localparam int CONTEXTS = 4 * LANES;
   localparam int CW = $clog2(CONTEXTS);
   localparam int LW = LANES > 1 ? $clog2(LANES) : 1;
-  localparam int ROWS = 256 / CONTEXTS;
   localparam int RW = $clog2(ROWS);
   localparam int OW = $clog2(ROWS + 1);
   localparam int ORDER_DEPTH = 32;
@@ -272,6 +272,10 @@ module sce_packer #(
       end
     end
   end
+
+  // Check that no write lands in a full region
+  region_space: assert property (@(posedge clk) disable iff (rst)
+                                 grant_write |-> occupancy[write_context] != OW'(ROWS));
 
   // Note which rows end a string
   always_ff @(posedge clk) begin

@@ -134,11 +134,52 @@ the lane count. Fewer credits make a context that runs ahead stall sooner,
 so the three-lane rate for long strings must be measured again after the
 change. The RTL was not changed.
 
+After the fix
+-------------
+
+The fix went in as the proposal describes: ``sce.sv`` derives the rows of
+a context, ``256 / (4 LANES)`` capped at 32, and passes it to each lane as
+its starting credit and to the packer as its region size, and the packer
+asserts that no write lands in a full region. ``make bench-lanes`` then
+gave, at three lanes:
+
+=====================================  ===========
+Figure                                 Three lanes
+=====================================  ===========
+Build, one 8,190-byte string           60,995
+Build, two 4,094-byte strings          61,014
+Build, full sample of text             46,027
+Build, 8,192 empty strings             50,352
+Lookups per kcycle, workload           2,866
+Lookups per kcycle, 64-byte strings    2,880
+Lookups per kcycle, 1 KB strings       779
+=====================================  ===========
+
+``workload``, ``long_strings``, ``build_worst``, ``columns``, both
+``backpressure`` seeds, ``reset_rst``, ``tap_reset``, ``tap_idle`` and
+``resets_together`` pass. ``edge_cases`` and ``mbist`` still fail, for the
+bench's two-lane assumptions above. The one-lane figures are unchanged. At
+three lanes 1 KB strings run at 779 lookups per kcycle, below one lane's
+954, because a context with 21 credits that runs ahead stalls sooner.
+
+With the three-lane copy's credits forced back to 32, the assertion fired
+in both runs tried::
+
+  %Error: sce_packer.sv:277: Assertion failed in sce_tb.dut.u_packer.region_space: 'assert' failed.
+
+At two lanes the bench, mutant and coverage check gave the figures of run
+B6 (28 of 30 and 20 of 20 mutants, 100% of lines and 99.3% of branches).
+Synthesis at two lanes gives a netlist identical byte for byte to that of
+run R2. It took one flow change: synthesis now reads the RTL with
+``--ignore-assertions`` instead of removing the assertion cells after
+elaboration, since those cells, although removed before mapping, renumbered
+the later cells and changed the mapping.
+
 Not checked
 -----------
 
 Mutants, coverage, gate-level runs and the flow were not run at one or
-three lanes. The three-lane builds of one 8,190-byte string and of two
-4,094-byte strings gave no figure, since the bench prints a build only
-after its set completes. At two lanes the run repeats B6 and adds nothing
-new.
+three lanes. Nothing checks that an instance which sets ``LANES`` also
+sets the row count of the lane and the packer, which both default to 32.
+The two-lane netlist was compared with R2's after synthesis only; the
+later stages were not run on it, since their inputs are the same bytes.
