@@ -84,7 +84,8 @@ their read multiplexers) and in each lane's four 64-byte beat buffers.
 
 ## RTL freeze
 
-The RTL is frozen at commit `4c88fa9`. It was reopened from `1132280` for
+The RTL is frozen at commit `4cc6afb`; at two lanes its synthesised netlist
+is byte for byte that of `4c88fa9`, the RTL the flow was closed on. It was reopened from `1132280` for
 the sample's string boundaries (design review S1): the SAMPLE packet carries
 each string behind a one- or two-byte length header, the builder walks the
 headers once a build to find the string state at each segment cut, and each
@@ -96,6 +97,12 @@ ring beat, latches the two header bytes, and decodes them in the next cycle,
 one cycle more a string. An independent review of that change found no
 functional fault; its two small findings (an unreachable guard and a byte
 index past the beat) are in `4c88fa9`.
+The last change, in `4cc6afb`, is for three lanes only (design review S1-6):
+each lane context starts with as many segment credits as the packer gives it
+rows of the reorder store (256 / (4 LANES), capped at 32), where it had 32 at
+every lane count, and an assertion in the packer fails a write into a full
+region. At two lanes both figures are 32, so the netlist is unchanged;
+synthesis reads the RTL without its assertions.
 
 ## What is open
 
@@ -112,13 +119,13 @@ index past the beat) are in `4c88fa9`.
   iteration in R1, 42.6 GB peak), so it cannot run beside a sign-off run.
   OpenROAD's detailed router has no option that limits it to given nets.
 - An empty first sample from random flop values is fixed by the same gate
-  as S1-1 but is not covered by a bench run, and at three lanes the set
-  `one_string` hangs in encode mode, also with the RTL before the string
-  boundaries (design review S1-6). Run B7 found the cause: a lane context
-  starts with 32 segment credits, but at three lanes the packer gives it
-  only 21 rows of the reorder store. At one lane every bench run passes but
-  the three that assume two lanes: the rate, the sets that put a header on
-  a two-lane cut, and the ten MBIST pass bits (B7).
+  as S1-1 but is not covered by a bench run. The bench assumes two lanes in
+  three places: at one lane every bench run passes but the rate, the sets
+  that put a header on a two-lane cut, and the ten MBIST pass bits; at three
+  lanes `one_string`, `long1k` and `ring_reuse` pass since `4cc6afb` (the
+  hang of design review S1-6 is fixed), with the 1 KB rate at 779 lookups
+  per kcycle (run B7). Nothing checks that a build sets the reorder rows to
+  match `LANES` other than the top level's own derivation.
 - Two mutants survive the bench (run B6). One holds the packer's clock gate
   open after reset, which only costs power. The other resets ingest's
   `string_pending` to 1; no port can see it, because the stray string it
