@@ -18,6 +18,28 @@ set block [ord::get_db_block]
 
 # Connect the supplies of every cell, fill included
 global_connect
+
+# Extract parasitics; ASAP7 has one RC set, so one SPEF serves both corners.
+# A threshold swap changes no wire, so the extraction holds after the swaps below.
+source $platform_dir/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/final.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# Setup repair by threshold swaps alone, on the paths that the ECO's rerouting left short
+# of the target (run R3: the ECO ended at -18.3 ps at SS, where routing had +8.9 ps)
+source [file dirname [info script]]/vt_swap.tcl
+set vt_target_ps 15
+lassign [vt_swap_setup $vt_target_ps 8] passes to_l to_sl wns_before wns_after
+set vt_line [format "threshold swaps: %d pass(es), %d cells R to L, %d cells L to SL; SS setup WNS %.1f ps before, %.1f ps after (target %.1f ps)" \
+  $passes $to_l $to_sl $wns_before $wns_after $vt_target_ps]
+puts "final: $vt_line"
+
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 
@@ -34,20 +56,12 @@ write_verilog -remove_cells $physical_only $build_dir/final.v
 write_verilog -include_pwr_gnd $build_dir/final_pg.v
 puts "final: netlists written without [llength $physical_only] physical-only masters and with supplies"
 
-# Extract parasitics; ASAP7 has one RC set, so one SPEF serves both corners
-source $platform_dir/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/final.spef
-}
-
 # Timing at both corners with the built tree
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 set report $reports/final_timing.txt
 file delete $report
+set file [open $report w]
+puts $file $vt_line
+close $file
 foreach corner {SS FF} {
   set line [format "%s setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
     [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
