@@ -19,14 +19,11 @@ set block [ord::get_db_block]
 # Connect the supplies of every cell, fill included
 global_connect
 
-# Extract parasitics; ASAP7 has one RC set, so one SPEF serves both corners.
-# A threshold swap changes no wire, so the extraction holds after the swaps below.
-source $platform_dir/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+# Timing for the swaps below on the ECO's own extraction of the same wires. The database
+# and the DEF are written before this stage's extraction, which rewrites every wire into
+# another encoding that flow/gds.py does not read correctly (run R4: LVS and DRC failed).
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/final.spef
+  read_spef -corner $corner $build_dir/eco.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -55,6 +52,16 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $build_dir/final.v
 write_verilog -include_pwr_gnd $build_dir/final_pg.v
 puts "final: netlists written without [llength $physical_only] physical-only masters and with supplies"
+
+# Extract parasitics; ASAP7 has one RC set, so one SPEF serves both corners.
+# A threshold swap changes no wire, so this extraction matches the ECO's.
+source $platform_dir/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/final.spef
+}
 
 # Timing at both corners with the built tree
 set report $reports/final_timing.txt
