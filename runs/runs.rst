@@ -251,3 +251,43 @@ database.
      - --
      - --
      - ``b7_lanes.rst``
+   * - R2 make signoff from a clean checkout
+     - ``4b8e186``
+     - routing; lost when the machine was shut down
+     - +9.9 after the tree
+     - 0
+     - SS +35.9, FF +13.6 after the tree
+     - --
+     - --
+     - --
+     - ``r3_clean_build.rst``
+   * - R3 make signoff from a clean checkout
+     - ``4cc6afb``
+     - GDS and views; sign-off run stopped after 16 checks
+     - -18.3 after the ECO
+     - -345.7
+     - SS +36.9, FF +14.2
+     - 0
+     - 0
+     - 52.6% at the end
+     - ``r3_clean_build.rst``
+   * - R4 R3 with threshold swaps in the final stage
+     - ``e4067a9``
+     - GDS, views, sign-off run stopped in its timing audits
+     - +15.4
+     - 0
+     - SS +36.9, FF +8.0
+     - 0
+     - LVS and DRC failed (GDS from extracted wires)
+     - 52.6% at the end
+     - ``r3_clean_build.rst``
+   * - R5 R3 with the final stage writing before extraction, whole sign-off run
+     - ``c8e57b6``
+     - GDS, views, sign-off (SIGNOFF PASS), own scripts
+     - +14.5
+     - 0
+     - FF +8.1, SS +36.9
+     - 0
+     - 0
+     - 52.6% at the end
+     - ``r3_clean_build.rst``

@@ -8,30 +8,29 @@ followed by the packed codes. It is implemented flat in ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) with ten SRAM macros, full muxed-D scan in sixteen chains, and
 MBIST through an IEEE 1149.1 TAP.
 
-The block is not signed off. Run R1, the first `make signoff` from a clean
-checkout (commit `909985c`, RTL `2bf7e52`), built synthesis to GDS, the
-views, the sign-off run and the own scripts. Every check passed except
-setup, the committed views, and rows of `signoff/pending` and the bump feed
-points that the build had outgrown (see Targets). It missed setup at SS by
-125.3 ps, all of it in the builder's header walk, where a sample ring read
-fed the header decode in one cycle (design review S1-7). The RTL was
-therefore reopened once more: the walk now latches the header bytes in a
-cycle of their own (commit `4c88fa9`, run B6), and the same flow reaches
-+7.5 ps at SS after the tree with it (run P10), where R1 had -130.9 ps. The
-next `make signoff` builds that RTL; the views in `views/` are R1's.
-`signoff/pending` lists every open item with its figure.
+Run R5 gives **SIGNOFF PASS**: the whole sign-off run (28 checks passed,
+the rest not applicable) at commit `c8e57b6`, on the database that
+`make signoff` built from a clean checkout of commit `4cc6afb` (run R3)
+through the ECO, continued with the final stage of `c8e57b6`. That stage
+repairs setup by threshold swaps alone (R to L, L to SL on 1,196 cells),
+since R3's ECO had ended at -18.3 ps at SS. Every stage up to the ECO has
+the same inputs at both commits, but the block has not yet had one
+`make signoff` from a clean checkout at the commit that holds these results,
+so that item stays open, and so does release 1.0 (see What is open).
+`signoff/pending` is empty.
 
-![Layout of sce after routing, run R1](runs/sce_route.png)
+![Layout of sce after routing, run R3](runs/sce_route.png)
 
 ## Targets
 
-Figures come from the runs in `runs/runs.rst`. R1 is `make signoff` on a
-clean checkout of commit `909985c` (`runs/r1_clean_build.rst`; its
-recorded figures are in `runs/signoff.csv`). B6 is the bench, mutant and
-coverage check of the current RTL (commit `4c88fa9`), and P10 the flow on
-the RTL of `a5a91e2` (the latch without the two review fixes) through the
-tree stage. The SRAM views are typical-only fakeram models, so every timing
-and power figure that involves a macro is an estimate.
+Figures come from the runs in `runs/runs.rst`. R3 is `make signoff` on a
+clean checkout of commit `4cc6afb` through the ECO; R5 continues R3's
+database with the final stage of commit `c8e57b6` (threshold swaps on the
+ECO's database) and its whole sign-off run, whose figures are in
+`runs/signoff.csv` (`runs/r3_clean_build.rst`). B6 and B7 are the bench,
+mutant and coverage runs of the frozen RTL (its two-lane netlist is that of
+B6's commit). The SRAM views are typical-only fakeram models, so every
+timing and power figure that involves a macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,24 +40,24 @@ and power figure that involves a macro is an estimate.
 | Compression of short strings (design review S1) | no symbol across strings | 4,096 strings `ab`: 8,192 CODE bytes for 8,192 bytes; short strings from a small set: 6,000 | B6 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 in control logic | B6 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | B6 |
-| Setup, every mode, SS, 5% OCV | slack at least 0 (issue: +10 ps) | 125.3 ps in R1, all in the header walk (listed); +7.5 ps after the tree with the latched walk | R1, P10 |
-| Hold at SS, TT and FF | slack at least 0 (issue: +5 ps) | +5.4 ps at FF in shift and capture, +6.2 ps at FF in func and mbist, +18.6 ps at TT, +32.6 ps at SS | R1 |
-| Routing, DRC and LVS | no violation, M1 to M7 | 0 detailed-route violations, 0 antenna violations; the routing, drc and lvs checks pass | R1 |
-| RTL comparison | every register paired | every register and macro input paired; 5 of 52,546 compare points rest on 20,000 random cycles | R1 |
-| Crossings | each synchroniser first stage feeds only its second stage | passes | R1 |
-| SLVT share | at most 35% of instances | 4.3% of 104,540 instances | R1 |
-| Static IR drop | 2.4% at the workload's power (issue: 2.2%) | 2.15% on VDD, 1.41% on VSS, at the bumps of the 324 um die (a rerun of the `ir` check; the whole run fed the old die's bumps and stopped, listed) | R1 |
-| Power at the workload | none (plan 65 mW) | 106.8 mW at TT (sign-off power check), 33 mW of it the fixed charge for the ten macros | R1 |
-| Die area | 50,780 to 52,850 um2 | 52,488 um2 (324.0 x 162.0 um) | R1 |
-| Utilization | 52% within one point | 52.7% at the end | R1 |
-| Instances | 100,000 planned | 86,227 cells without buffers and ties (sign-off bar 150,000), 104,540 instances in all | R1 |
-| Clock insertion and spread | spread at most 100 ps (own) | `clk` 363.6 to 442.2 ps at SS, 78.5 ps (flops 75.7, lockup latches 71.2, SRAM pins 56.8); `tck` 100.6 to 103.5 ps | R1 |
-| March C-, ten macros, through the TAP | under 10,000 cycles, pass bits set | 2,860 cycles from run to done, every pass bit set, the faulty macro flagged; on the final netlist | R1 |
-| Sixteen scan chains | lengths within 2%, hops up to 30 um | 1,062 to 1,063 flops, 138 lockup latches, no hop over 30 um (1,063 to 1,064 flops and 26.7 um with the current RTL at global placement, CI) | R1 |
-| Chain flush (0011) and random load | every chain | passes on the final netlist | R1 |
-| Four-state reset | no control output unknown | passes on the final netlist, also with `tck` at 0 and `trst_n` low | R1 |
-| Routing and ECO | ECO routes only what changed | route 1 h 51 min and 40.9 GB, ECO 58 min and 42.6 GB: the ECO's detailed routing still sweeps the die (listed as open) | R1 |
-| Whole sign-off run | SIGNOFF PASS | FAIL: 23 checks pass; rtl and crossings failed only on their stale pending rows, ir on the old die's bump feed points (2.15% with the new ones), rebuilt on F2's views; slack open (setup) | R1 |
+| Setup, every mode, SS, 5% OCV | slack at least 0 (issue: +10 ps) | +14.5 ps at SS in func and mbist (an output port; +15.5 ps register to register, from the heap read to the packer), +4.53 ns in the scan modes | R5 |
+| Hold at SS, TT and FF | slack at least 0 (issue: +5 ps) | +8.1 ps at FF in every mode (`scan_in[15]`), +16.8 ps at TT, +36.9 ps at SS | R5 |
+| Routing, DRC and LVS | no violation, M1 to M7 | 0 detailed-route violations, 0 antenna violations; the routing, drc and lvs checks pass | R3, R5 |
+| RTL comparison | every register paired | the rtl, equiv and gatesim checks pass; 5 of 52,573 compare points rest on 20,000 random cycles | R5 |
+| Crossings | each synchroniser first stage feeds only its second stage | passes | R5 |
+| SLVT share | at most 35% of instances | 3.6% of 103,941 instances | R5 |
+| Static IR drop | 2.4% at the workload's power (issue: 2.2%) | 2.15% on VDD at the single-count macro, 1.41% on VSS | R5 |
+| Power at the workload | none (plan 65 mW) | 106.8 mW at TT (sign-off power check), 33 mW of it the fixed charge for the ten macros | R5 |
+| Die area | 50,780 to 52,850 um2 | 52,488 um2 (324.0 x 162.0 um) | R5 |
+| Utilization | 52% within one point | 52.6% at the end | R5 |
+| Instances | 100,000 planned | 96,300 synthesised cells (sign-off bar 150,000), 103,941 instances in all | R5 |
+| Clock insertion and spread | spread at most 100 ps (own) | `clk` 368.5 to 430.1 ps at SS, 61.6 ps (flops 61.1, lockup latches 60.4, SRAM pins 44.1); `tck` 91.9 to 93.6 ps | R5 |
+| March C-, ten macros, through the TAP | under 10,000 cycles, pass bits set | 2,860 cycles from run to done, every pass bit set, the faulty macro flagged; on the final netlist | R5 |
+| Sixteen scan chains | lengths within 2%, hops up to 30 um | 1,063 to 1,064 flops, 152 lockup latches, longest hop 26.7 um | R5 |
+| Chain flush (0011) and random load | every chain | passes on the final netlist | R5 |
+| Four-state reset | no control output unknown | passes on the final netlist, also with `tck` at 0 and `trst_n` low | R5 |
+| Routing and ECO | ECO routes only what changed | route 1 h 43 min and 41.1 GB, ECO 53 min and 42.6 GB: the ECO's detailed routing still sweeps the die (listed as open) | R3 |
+| Whole sign-off run | SIGNOFF PASS | PASS: 28 checks passed; lock, frozen, antenna, levels, faults and record not applicable | R5 |
 
 ## Lanes and size
 
@@ -106,12 +105,19 @@ synthesis reads the RTL without its assertions.
 
 ## What is open
 
-- Setup: R1 misses by 125.3 ps at SS in the header walk. The latched walk
-  reaches +7.5 ps after the tree (P10), short of the +10 ps asked for, and
-  has not been routed. The next `make signoff` builds it; the final RTL
-  (`4c88fa9`) adds two small changes to P10's and was not built.
-- The views in `views/` are R1's and will differ from the next build's, so
-  the `rebuilt` check stays open until they are made again.
+- One `make signoff` from a clean checkout at the commit that holds the
+  results has not been run: R5 continues R3's database (commit `4cc6afb`)
+  with the final stage of `c8e57b6`, which is the only flow change. The
+  ECO lost 39 ps of setup between its repair's estimate and the routed
+  wires, which the final stage's threshold swaps now make up; the cause
+  within the ECO was not isolated (`runs/r3_clean_build.rst`).
+- `runs/signoff.csv` is recorded from R5's run; no later run has been
+  compared with it. The project's own scripts ran on R5's final netlist and
+  database, except `power_breakdown.tcl`, which was not run on it (R1's
+  breakdown is in `runs/r1_clean_build.rst`).
+- Hold at FF is +8.1 ps, from `scan_in[15]`, whose input delay is the scan
+  budget, and setup +14.5 ps at an output port: both above the issue's
+  margins, not by much.
 - Power 106.8 mW at TT against the plan's 65 mW. The lane and packer clock gates stay open for the
   whole column, and the builder's gate opens for every packer read (run C1
   gives the proposals, none built; the RTL is frozen).
@@ -131,8 +137,8 @@ synthesis reads the RTL without its assertions.
   `string_pending` to 1; no port can see it, because the stray string it
   hands off after a reset reaches no lane and no packer and only moves the
   next context choice (`runs/b6_walk_latch.rst`).
-- Release 1.0 has not been made: it waits for a signed-off build of the
-  frozen RTL.
+- Release 1.0 has not been made: `signoff run --release` compares with a
+  recorded run, which R5 now gives, and has not been run.
 
 ## Using it
 
@@ -166,7 +172,7 @@ database, cover what the sign-off command does not measure:
 | `scripts/power_breakdown.tcl` | Power by component and by unit at TT, with the sign-off run's workload activity |
 | `scripts/drop_map.py` | Draws the sign-off run's static drop of each rail as a picture (`reports/drop_map.png`) |
 
-`views/` holds the LEF abstract and the three Liberty models of run R1, which
+`views/` holds the LEF abstract and the three Liberty models of runs R4 and R5 (the same files), which
 `make views` writes; the sign-off run's `rebuilt` check compares them with the
 ones it finds in the build folder.
 
