@@ -20,7 +20,7 @@ The free M7 stripes are 28 tracks (1.792 um) wide every 84 tracks (5.376 um).
 Stripe ``k`` spans x = 0.816 + 5.376 k to 2.608 + 5.376 k um from the block's
 origin, tracks 13 + 84 k to 40 + 84 k, and the last one is cut by the east
 edge at 323.376 to 324.000 um (10 tracks). On the 324.0 um wide block of
-run R5 that gives 1,690 of the 5,063 M7 tracks (33.4%), as in R1. The obstruction stops 0.016 um short of each stripe,
+run R6 (release 1.0) that gives 1,690 of the 5,063 M7 tracks (33.4%), as in R1. The obstruction stops 0.016 um short of each stripe,
 so that a wire on the stripe's outer track keeps its spacing. ``make views``
 lists the ranges in ``reports/views_m7.txt`` and stops if any M7 shape of the
 block lies in a stripe.
@@ -64,7 +64,7 @@ Clocks and resets
   pulses ``clk`` or ``tck`` in a capture cycle, never both.
 
 Clock insertion delay and skew, as seen from the pins of the routed block
-(run R5, SS, late arrivals with the constraints' derates, from
+(run R6, SS, late arrivals with the constraints' derates, from
 ``scripts/check_clock.tcl`` on the final database and its SPEF):
 
 =====================  ======  ==========  ==========  ==========
@@ -80,7 +80,7 @@ block that lies nearest the mean arrival of its clock (the constraints'
 ``-reference_pin``), so a top level that times the block from its Liberty
 model sees the tree's latency in the model's arcs and must not add it
 again. In flat timing the block's hold margin is what its own sign-off
-leaves: +8.1 ps at FF in every mode and +36.9 ps at SS (run R5). The block is closed with at least 5 ps of hold in every
+leaves: +8.1 ps at FF in every mode and +36.9 ps at SS (run R6). The block is closed with at least 5 ps of hold in every
 mode, the margin that flat timing at the chip level takes.
 
 Reset order and minimum lengths:
@@ -127,7 +127,7 @@ Test
 * Scan: sixteen chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with
   ``scan_en`` high. Every flop of the block is on a chain. ``trst_n`` is
   held at 1 during scan shift and capture. The chain order is delivered as a
-  hand-off file. Each chain holds 1,063 or 1,064 flops in run R5 (152 lockup latches in all), and the data
+  hand-off file. Each chain holds 1,063 or 1,064 flops in run R6 (152 lockup latches in all), and the data
   inverts at every flop (the scan flops shift from ``QN``) but not at the
   lockup latches. The scan ports are placed along the south edge where each
   chain ends, so their positions come from the LEF abstract, not from a
@@ -145,9 +145,9 @@ Test
   shift out 21 bits until bit 0 (done) reads 1; bits 10:1 give pass and bits
   20:11 fail, one a macro. Then shift ``00`` into MBIST_CTRL: the engine
   leaves reset and clears its memories before it accepts a packet. The
-  netlist simulation of this sequence on the final netlist of runs R4 and R5 (the same file) took
-  2,860 ``clk`` cycles from run to done, and 3,340 from the select to done
-  (``runs/r3_clean_build.rst``), as on R1's.
+  netlist simulation of this sequence on the final netlist of run R6 (the
+  same file as R4's and R5's) took 2,860 ``clk`` cycles from run to done,
+  and 3,340 from the select to done (``runs/r6_release.rst``), as on R1's.
 
 Power, bumps and the drop budget
 --------------------------------
@@ -165,7 +165,7 @@ The specification allows 3% static drop per rail at 1.25 times the power of
 the sustained encode workload, which is 2.4% at the workload's power. The
 drop of the bump, package and chip levels adds to the block's own: the
 block's share is its measured figure, 2.15% on VDD and 1.41% on VSS
-(run R5), and the chip levels must stay within the rest. The peak lies
+(run R6), and the chip levels must stay within the rest. The peak lies
 at the single-count macro in the north-east corner on VDD, about 60 um from the nearest VDD bump, and under lane 0's first-byte table on VSS (``runs/sce_drop_map.png`` shows both rails, VDD above).
 
 Memories

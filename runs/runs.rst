@@ -291,3 +291,23 @@ database.
      - 0
      - 52.6% at the end
      - ``r3_clean_build.rst``
+   * - R6 make signoff from a clean checkout (release 1.0)
+     - ``4ca85fb``
+     - GDS, views, sign-off (SIGNOFF PASS), own scripts
+     - +14.5
+     - 0
+     - FF +8.1, SS +36.9
+     - 0
+     - 0
+     - 52.6% at the end
+     - ``r6_release.rst``
+   * - R7 release run on R6's build
+     - ``4ca85fb``
+     - ``signoff run --release`` (SIGNOFF PASS)
+     - +14.5
+     - 0
+     - FF +8.1, SS +36.9
+     - --
+     - 0
+     - --
+     - ``r6_release.rst``

@@ -8,29 +8,33 @@ followed by the packed codes. It is implemented flat in ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) with ten SRAM macros, full muxed-D scan in sixteen chains, and
 MBIST through an IEEE 1149.1 TAP.
 
-Run R5 gives **SIGNOFF PASS**: the whole sign-off run (28 checks passed,
-the rest not applicable) at commit `c8e57b6`, on the database that
-`make signoff` built from a clean checkout of commit `4cc6afb` (run R3)
-through the ECO, continued with the final stage of `c8e57b6`. That stage
-repairs setup by threshold swaps alone (R to L, L to SL on 1,196 cells),
-since R3's ECO had ended at -18.3 ps at SS. Every stage up to the ECO has
-the same inputs at both commits, but the block has not yet had one
-`make signoff` from a clean checkout at the commit that holds these results,
-so that item stays open, and so does release 1.0 (see What is open).
-`signoff/pending` is empty.
+**Release 1.0 is commit `4ca85fb`.** Run R6, `make signoff` from a clean
+checkout of that commit with an empty build folder, rebuilt synthesis to GDS
+with the ECO and final stages and the views, and gave **SIGNOFF PASS**
+(28 checks passed; lock, frozen, antenna, levels, faults and record not
+applicable in its clone) with every project script passing. The
+`runs/signoff.csv` that it recorded equals the one committed in `4ca85fb`
+from the earlier run R5 (every stage report, the final netlist, the DEF and
+the views are the same files). The release run R7, `signoff run
+signoff/sce.toml --release` at `4ca85fb` on R6's build, gave SIGNOFF PASS
+with 30 checks passed, the lock and the record among them (frozen, antenna,
+levels and faults not applicable). Later commits change only the run
+records and documents (`runs/r6_release.rst`).
+`signoff/pending` is empty; what stays open is listed under What is open
+(power against the plan, the ECO's memory and setup loss, and two
+surviving mutants).
 
-![Layout of sce after routing, run R3](runs/sce_route.png)
+![Layout of sce after routing, run R3, which R6 rebuilt to the same DEF](runs/sce_route.png)
 
 ## Targets
 
-Figures come from the runs in `runs/runs.rst`. R3 is `make signoff` on a
-clean checkout of commit `4cc6afb` through the ECO; R5 continues R3's
-database with the final stage of commit `c8e57b6` (threshold swaps on the
-ECO's database) and its whole sign-off run, whose figures are in
-`runs/signoff.csv` (`runs/r3_clean_build.rst`). B6 and B7 are the bench,
-mutant and coverage runs of the frozen RTL (its two-lane netlist is that of
-B6's commit). The SRAM views are typical-only fakeram models, so every
-timing and power figure that involves a macro is an estimate.
+Figures come from the runs in `runs/runs.rst`. R6 is `make signoff` on a
+clean checkout of commit `4ca85fb` (`runs/r6_release.rst`); its figures
+are in `runs/signoff.csv` and equal those of R3 (the same build through the
+ECO, `runs/r3_clean_build.rst`) and R5. B6 and B7 are the bench, mutant and
+coverage runs of the frozen RTL (its two-lane netlist is that of B6's
+commit). The SRAM views are typical-only fakeram models, so every timing and
+power figure that involves a macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,24 +44,25 @@ timing and power figure that involves a macro is an estimate.
 | Compression of short strings (design review S1) | no symbol across strings | 4,096 strings `ab`: 8,192 CODE bytes for 8,192 bytes; short strings from a small set: 6,000 | B6 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 in control logic | B6 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | B6 |
-| Setup, every mode, SS, 5% OCV | slack at least 0 (issue: +10 ps) | +14.5 ps at SS in func and mbist (an output port; +15.5 ps register to register, from the heap read to the packer), +4.53 ns in the scan modes | R5 |
-| Hold at SS, TT and FF | slack at least 0 (issue: +5 ps) | +8.1 ps at FF in every mode (`scan_in[15]`), +16.8 ps at TT, +36.9 ps at SS | R5 |
-| Routing, DRC and LVS | no violation, M1 to M7 | 0 detailed-route violations, 0 antenna violations; the routing, drc and lvs checks pass | R3, R5 |
-| RTL comparison | every register paired | the rtl, equiv and gatesim checks pass; 5 of 52,573 compare points rest on 20,000 random cycles | R5 |
-| Crossings | each synchroniser first stage feeds only its second stage | passes | R5 |
-| SLVT share | at most 35% of instances | 3.6% of 103,941 instances | R5 |
-| Static IR drop | 2.4% at the workload's power (issue: 2.2%) | 2.15% on VDD at the single-count macro, 1.41% on VSS | R5 |
-| Power at the workload | none (plan 65 mW) | 106.8 mW at TT (sign-off power check), 33 mW of it the fixed charge for the ten macros | R5 |
-| Die area | 50,780 to 52,850 um2 | 52,488 um2 (324.0 x 162.0 um) | R5 |
-| Utilization | 52% within one point | 52.6% at the end | R5 |
-| Instances | 100,000 planned | 96,300 synthesised cells (sign-off bar 150,000), 103,941 instances in all | R5 |
-| Clock insertion and spread | spread at most 100 ps (own) | `clk` 368.5 to 430.1 ps at SS, 61.6 ps (flops 61.1, lockup latches 60.4, SRAM pins 44.1); `tck` 91.9 to 93.6 ps | R5 |
-| March C-, ten macros, through the TAP | under 10,000 cycles, pass bits set | 2,860 cycles from run to done, every pass bit set, the faulty macro flagged; on the final netlist | R5 |
-| Sixteen scan chains | lengths within 2%, hops up to 30 um | 1,063 to 1,064 flops, 152 lockup latches, longest hop 26.7 um | R5 |
-| Chain flush (0011) and random load | every chain | passes on the final netlist | R5 |
-| Four-state reset | no control output unknown | passes on the final netlist, also with `tck` at 0 and `trst_n` low | R5 |
-| Routing and ECO | ECO routes only what changed | route 1 h 43 min and 41.1 GB, ECO 53 min and 42.6 GB: the ECO's detailed routing still sweeps the die (listed as open) | R3 |
-| Whole sign-off run | SIGNOFF PASS | PASS: 28 checks passed; lock, frozen, antenna, levels, faults and record not applicable | R5 |
+| Setup, every mode, SS, 5% OCV | slack at least 0 (issue: +10 ps) | +14.5 ps at SS in func and mbist (an output port; +15.5 ps register to register, from the heap read to the packer), +4.53 ns in the scan modes | R6 |
+| Hold at SS, TT and FF | slack at least 0 (issue: +5 ps) | +8.1 ps at FF in every mode (`scan_in[15]`), +16.8 ps at TT, +36.9 ps at SS | R6 |
+| Routing, DRC and LVS | no violation, M1 to M7 | 0 detailed-route violations, 0 antenna violations; the routing, drc and lvs checks pass | R6 |
+| RTL comparison | every register paired | the rtl, equiv and gatesim checks pass; 5 of 52,573 compare points rest on 20,000 random cycles | R6 |
+| Crossings | each synchroniser first stage feeds only its second stage | passes | R6 |
+| SLVT share | at most 35% of instances | 3.6% of 103,941 instances | R6 |
+| Static IR drop | 2.4% at the workload's power (issue: 2.2%) | 2.15% on VDD at the single-count macro, 1.41% on VSS | R6 |
+| Power at the workload | none (plan 65 mW) | 106.8 mW at TT (sign-off power check), 33 mW of it the fixed charge for the ten macros | R6 |
+| Die area | 50,780 to 52,850 um2 | 52,488 um2 (324.0 x 162.0 um) | R6 |
+| Utilization | 52% within one point | 52.6% at the end | R6 |
+| Instances | 100,000 planned | 96,300 synthesised cells (sign-off bar 150,000), 103,941 instances in all | R6 |
+| Clock insertion and spread | spread at most 100 ps (own) | `clk` 368.5 to 430.1 ps at SS, 61.6 ps (flops 61.1, lockup latches 60.4, SRAM pins 44.1); `tck` 91.9 to 93.6 ps | R6 |
+| March C-, ten macros, through the TAP | under 10,000 cycles, pass bits set | 2,860 cycles from run to done, every pass bit set, the faulty macro flagged; on the final netlist | R6 |
+| Sixteen scan chains | lengths within 2%, hops up to 30 um | 1,063 to 1,064 flops, 152 lockup latches, longest hop 26.7 um | R6 |
+| Chain flush (0011) and random load | every chain | passes on the final netlist | R6 |
+| Four-state reset | no control output unknown | passes on the final netlist, also with `tck` at 0 and `trst_n` low | R6 |
+| Routing and ECO | ECO routes only what changed | route 1 h 36 min and 41.2 GB, ECO 59 min and 42.7 GB at six threads: the ECO's detailed routing still sweeps the die (listed as open) | R6 |
+| Whole sign-off run | SIGNOFF PASS | PASS: 28 checks passed; lock (no reference copy in the run's clone), frozen, antenna, levels, faults and record (written) not applicable | R6 |
+| Release run | SIGNOFF PASS with `--release` | PASS: 30 checks passed, the lock and the record (27 of 27 figures within 2%) among them; frozen, antenna, levels and faults not applicable | R7 |
 
 ## Lanes and size
 
@@ -105,24 +110,19 @@ synthesis reads the RTL without its assertions.
 
 ## What is open
 
-- One `make signoff` from a clean checkout at the commit that holds the
-  results has not been run: R5 continues R3's database (commit `4cc6afb`)
-  with the final stage of `c8e57b6`, which is the only flow change. The
-  ECO lost 39 ps of setup between its repair's estimate and the routed
-  wires, which the final stage's threshold swaps now make up; the cause
-  within the ECO was not isolated (`runs/r3_clean_build.rst`).
-- `runs/signoff.csv` is recorded from R5's run; no later run has been
-  compared with it. The project's own scripts ran on R5's final netlist and
-  database, except `power_breakdown.tcl`, which was not run on it (R1's
-  breakdown is in `runs/r1_clean_build.rst`).
+- The ECO loses 39 ps of setup between its repair's estimate and the routed
+  wires (-18.3 ps at SS after it, in R3 and again in R6), which the final
+  stage's threshold swaps make up (+15.4 ps in the flow's timing, +14.5 ps
+  in the sign-off run). The cause within the ECO was not isolated
+  (`runs/r3_clean_build.rst`).
 - Hold at FF is +8.1 ps, from `scan_in[15]`, whose input delay is the scan
   budget, and setup +14.5 ps at an output port: both above the issue's
   margins, not by much.
 - Power 106.8 mW at TT against the plan's 65 mW. The lane and packer clock gates stay open for the
   whole column, and the builder's gate opens for every packer read (run C1
   gives the proposals, none built; the RTL is frozen).
-- The ECO stage's detailed routing takes the whole die (40.8 GB in its first
-  iteration in R1, 42.6 GB peak), so it cannot run beside a sign-off run.
+- The ECO stage's detailed routing takes the whole die (42.7 GB peak and
+  59 min at six threads in R6), so it cannot run beside a sign-off run.
   OpenROAD's detailed router has no option that limits it to given nets.
 - An empty first sample from random flop values is fixed by the same gate
   as S1-1 but is not covered by a bench run. The bench assumes two lanes in
@@ -137,9 +137,6 @@ synthesis reads the RTL without its assertions.
   `string_pending` to 1; no port can see it, because the stray string it
   hands off after a reset reaches no lane and no packer and only moves the
   next context choice (`runs/b6_walk_latch.rst`).
-- Release 1.0 has not been made: `signoff run --release` compares with a
-  recorded run, which R5 now gives, and has not been run.
-
 ## Using it
 
 The tools are those of this machine: `signoff` (the project's sign-off),
@@ -172,7 +169,7 @@ database, cover what the sign-off command does not measure:
 | `scripts/power_breakdown.tcl` | Power by component and by unit at TT, with the sign-off run's workload activity |
 | `scripts/drop_map.py` | Draws the sign-off run's static drop of each rail as a picture (`reports/drop_map.png`) |
 
-`views/` holds the LEF abstract and the three Liberty models of runs R4 and R5 (the same files), which
+`views/` holds the LEF abstract and the three Liberty models of runs R4, R5 and R6 (the same files), which
 `make views` writes; the sign-off run's `rebuilt` check compares them with the
 ones it finds in the build folder.
 
