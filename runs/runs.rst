@@ -311,3 +311,13 @@ database.
      - 0
      - --
      - ``r6_release.rst``
+   * - R8 release 1.0 in the encode window
+     - ``4ca85fb`` (R6's database)
+     - ``signoff run --only power,ir`` with the encode window
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``r8_encode_window.rst``
