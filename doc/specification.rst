@@ -470,14 +470,163 @@ configuration's ``power.from_ns`` and ``power.to_ns`` hold these times.
 The build phase's power is an own figure of the power script, for
 information.
 
+Clock branches
+~~~~~~~~~~~~~~
+
+``clk`` feeds five unit branches, each through a clock gate whose test
+enable takes ``scan_en``, and each of the ten SRAM macros has a gate of its
+own, also tested by ``scan_en``, whose enable is the macro's chip enable as
+its wrapper drives it (the functional port's, or MBIST's while MBIST owns
+the macros; low in scan shift). A macro gate hangs on its unit's branch,
+except those of the heap memory and the symbol store, which hang on ``clk``
+itself, so that the packer reaches them while the builder's branch is
+closed. A fakeram macro draws its clock-pin power at every edge, chip
+enable set or not (2.69 mW at an edge every cycle, run R8), so a macro gate
+saves that power in each cycle without an access.
+
+Gating plan
+~~~~~~~~~~~
+
+Each enable is taken in the cycle before the edge that it lets through, and
+the gate's latch holds it while ``clk`` is high, so an enable must settle
+within the cycle, like any register input. The table lists, for each
+branch, what opens it: its own work, every access or pulse that another unit
+sends into it in the same cycle, and what holds it open.
+
+=============  ============================  ==================================  ===========================
+Branch         Own work                      Accesses and pulses from others     Held open
+=============  ============================  ==================================  ===========================
+ingest         ``s_axis_tvalid``, an open    the lanes' ring reads and releases  engine reset, MBIST select
+               column                        and the header walk's reads (both
+                                             only while a column is open);
+                                             ``build_done`` and ``clear_done``
+                                             (levels it samples)
+builder        ``build_pending``, a state    none: the packer's heap and symbol  engine reset, MBIST select
+               other than idle               store accesses use the macros' own
+                                             gates on ``clk``
+lane           an open column                the builder's table writes and      engine reset, MBIST select
+                                             reads (``table_select``: the clear
+                                             after reset, the invalidation at a
+                                             build's start, merge and install);
+                                             segments, tokens and strings (only
+                                             while a column is open); the
+                                             packer's ``line_freed``
+packer         an open column, its busy      ``build_done`` (one cycle, inside   engine reset, MBIST select
+               state                         the column), string assignments,
+                                             the column end, the lanes' lines
+MBIST          MBIST select, run, done       none                                engine reset
+macro (each)   its chip enable               the heap: the packer's reorder      never; in scan shift the
+                                             store reads and writes and the      test enable opens it with
+                                             table read-out; the symbol store:   chip enable held low
+                                             the packer's table read-out
+=============  ============================  ==================================  ===========================
+
+Engine reset (``rst_n`` synchronised) and MBIST select open every unit
+branch, so the synchronous reset reaches every flop, and MBIST's March C-
+reaches all ten macros through their gates, which follow MBIST's chip
+enable, with every unit branch open before the TAP starts the run. In scan
+shift every gate is open through its test enable; in capture each gate
+follows its enable, so a capture cycle clocks only the branches whose
+enables the loaded state sets.
+
+The builder leaves nothing to do in an idle cycle: a register that the
+builder clears "while idle" would keep its value once the branch closes, so
+the flag of a malformed sample is cleared while finishing, and the step
+and round counters and the segment division are cleared on the edge that
+leaves idle, which ``build_pending`` opens.
+
+The clearing after reset reaches the lane tables: the builder's 256-cycle
+clear selects the tables (``table_select``), which opens every lane's branch
+and its table gates, and writes an invalid entry into every row. (In
+release 1.0 the lane branch was closed then, and only the row written
+while reset held the gates open was cleared; no legal sequence read the
+stale rows, since every build invalidates the tables again.)
+
+Assertions on the ungated ``clk`` in the top level and the builder check
+each crossing of the table: ring reads and releases open ingest, the table
+accesses and lane work open the lanes, lines and freed lines open both the
+lane and the packer, ``build_done`` opens the packer and ingest, string
+assignments and the column end open the packer, ``build_pending`` opens the
+builder, and each packer access to the heap or the symbol store reaches
+the macro's chip enable and so its gate.
+
+Budget in the encode window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget starts from release 1.0's figures in the window (run R8, TT,
+Liberty part, mW) and removes what the plan stops: the builder's branch
+(open 35.5% of the window, for the packer's heap accesses alone), the clock
+edges of the pair-count, single-count and symbol-store macros (no access in
+the window), and the ring macros' edges without an access (65.2% of the
+cycles). Lanes and packer are busy every cycle of the window and keep their
+figures; the macro gates add ten small cells.
+
+===========  ==========  ===========  =================================================
+Unit         R8          Budget 1.1   Change
+===========  ==========  ===========  =================================================
+ingest       8.59        5.0          ring macros clocked only for their 34.8% of
+                                      accesses
+builder      10.26       2.3          branch closed; heap clocked for its accesses; the
+                                      three other macros leak only
+lane 0       20.00       20.0         tables read in 99.7% of the cycles
+lane 1       19.24       19.3
+packer       4.94        4.9
+other        0.26        0.3          MBIST, TAP, the top-level tree
+total        63.29       51.8         18% below R8; with the 33.0 mW macro charge,
+                                      84.8 mW
+===========  ==========  ===========  =================================================
+
+The project's goal on ``power_mw`` is 87.4 mW: release 1.0's Liberty part
+in the window, 64.09 mW by the sign-off check (R8), less 15%, plus the
+33.0 mW charge. The budget's 84.8 mW leaves 2.6 mW for what the estimate
+misses (the new gates' own tree and the moved clock buffers).
+
+Outside the window, the build phase keeps the packer's branch open while
+the column is open (4.4 mW over the whole run in R6, mostly during the
+build); closing it during the build would not change the encode window and
+is not part of this release.
+
+Clock leaves
+~~~~~~~~~~~~
+
+The tree's leaf buffers were all ``BUFx12`` in release 1.0, and they took
+18.1 of the tree's 19.0 mW (run C1). A leaf drives 9 to 13 register clock
+pins, 8 to 10 fF with its wire (run C1: 16,573 sinks under 1,809 leaves),
+far below what a ``BUFx12`` drives within the slew that the sign-off
+electrical check allows, so a smaller leaf would meet the slew at that load.
+Sizing the leaves from sink count and slew is a change of the tree
+builder's buffer list; it is judged at the clock-tree stage on skew, slew
+and power before it enters the flow, and recorded with the run that tries
+it.
+
+Margins
+~~~~~~~
+
+The specification's limits are slack of at least zero and 2.4% drop at the
+workload's power. The project holds margins over them, as goals of its own
+configuration, for what its analysis leaves out:
+
+- setup: at least +10 ps at SS in every mode, 1% of the period, for
+  crosstalk delay, which no analysis here computes, and for the difference
+  between the flow's extraction and the sign-off extraction (0.9 ps in
+  run R3's final stage);
+- hold: at least +5 ps at SS and FF in every mode, for crosstalk speed-up
+  on the short paths, again not computed;
+- drop: at most 2.0% per rail in the encode window, 2.4% / 1.2, so that
+  20% more current than computed still meets the limit: the activity comes
+  from a run without cell delays, so glitch power is left out, and the
+  fakeram macros' power is an estimate.
+
 Clocks, modes and resets
 ------------------------
 
 ``clk`` has one tree from its pin. Its first branches are the clock gates of
-ingest, of each lane, of the builder, of the packer and of MBIST, whose test
-enables take ``scan_en``. Each gate is open while its unit has work, during
-reset and while MBIST owns the macros. The SRAM clock pins hang on the
-register tree of their unit. ``tck`` clocks only the TAP.
+ingest, of each lane, of the builder, of the packer and of MBIST, and the
+gates of the heap memory and the symbol store, whose test enables take
+``scan_en``. Each unit gate is open while its unit has work, during reset
+and while MBIST owns the macros (section Power, gating plan). Each other
+SRAM clock pin hangs on its own gate on the register tree of its unit.
+``tck`` clocks only the TAP.
 
 =========  ==========  =======================  =====================================
 Mode       ``clk``     ``tck``                  Case analysis
@@ -508,9 +657,10 @@ stable once done is set, are captured only when the synchronised done is set.
 
 After any reset of the engine, the builder invalidates every lane table
 entry, clears the symbol store and the symbol lengths in 256 cycles, and only
-then lets ingest raise ``s_axis_tready``. The heap memory and the symbol
-store are clocked by the builder's gate, which therefore also opens for the
-packer's accesses to them. Every other memory is written before it is
+then lets ingest raise ``s_axis_tready``. The clear opens every lane's
+branch through ``table_select``. The heap memory and the symbol store hang
+on ``clk`` through their own gates, so the packer's accesses to them need
+no edge in the builder's branch. Every other memory is written before it is
 read in every column.
 
 Test

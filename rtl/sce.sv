@@ -87,6 +87,7 @@ module sce #(
   logic build_pending;
   logic builder_busy;
   logic packer_busy;
+  logic table_select;
   logic ingest_clock_on;
   logic builder_clock_on;
   logic lane_clock_on;
@@ -98,9 +99,11 @@ module sce #(
   logic clk_mbist;
   logic [LANES-1:0] clk_lane;
 
+  // Each enable also takes every access and pulse that another unit sends into the branch
+  // in the same cycle (specification, Power, gating plan); the assertions at the end check them
   assign ingest_clock_on = s_axis_tvalid | column_open | func_rst;
   assign builder_clock_on = build_pending | builder_busy | func_rst;
-  assign lane_clock_on = column_open | func_rst;
+  assign lane_clock_on = column_open | table_select | func_rst;
   assign packer_clock_on = column_open | packer_busy | func_rst;
   // Keep MBIST clocked until it has seen select and run fall, or a later run resumes a frozen one
   assign mbist_clock_on = bist_active | rst | bist_ce | bist_check | bist_done;
@@ -201,7 +204,6 @@ module sce #(
   logic [7:0]            table_first_address;
   logic [63:0]           table_first_wdata;
   logic [63:0]           table_first_rdata [LANES];
-  logic                  table_select;
   logic [8:0]            symbol_count;
   logic [1023:0]         symbol_lengths;
   logic                  packer_symbol_ce;
@@ -294,6 +296,7 @@ module sce #(
     .LANES (LANES)
   ) u_builder (
     .clk                   (clk_builder),
+    .store_clk             (clk),
     .rst                   (func_rst),
     .scan_en               (scan_en),
     .clear_done            (clear_done),
@@ -455,5 +458,24 @@ module sce #(
     .m_axis_tvalid       (m_axis_tvalid),
     .m_axis_tready       (m_axis_tready)
   );
+
+  // Cross-branch accesses and pulses, checked on the ungated clock: whenever a unit reaches
+  // into another unit's branch, that branch's gate is enabled in the same cycle
+  ring_reads_open: assert property (@(posedge clk) disable iff (func_rst)
+                                    |ring_read_request || walk_read_request |-> ingest_clock_on);
+  ring_releases_open: assert property (@(posedge clk) disable iff (func_rst)
+                                       |ring_release |-> ingest_clock_on);
+  lane_tables_open: assert property (@(posedge clk)
+                                     table_select && (table_hash_ce || table_first_ce) |-> lane_clock_on);
+  lane_work_open: assert property (@(posedge clk) disable iff (func_rst)
+                                   |work_valid || |token_pop |-> lane_clock_on);
+  lines_open: assert property (@(posedge clk) disable iff (func_rst)
+                               |line_freed || (|line_valid && packer_busy) |-> lane_clock_on && packer_clock_on);
+  build_done_open: assert property (@(posedge clk) disable iff (func_rst)
+                                    build_done |-> packer_clock_on && ingest_clock_on);
+  strings_open: assert property (@(posedge clk) disable iff (func_rst)
+                                 string_assigned || column_end_valid |-> packer_clock_on);
+  build_start_open: assert property (@(posedge clk) disable iff (func_rst)
+                                     build_pending |-> builder_clock_on);
 
 endmodule

@@ -3,6 +3,7 @@ module sce_builder #(
   parameter int LANES = 2
 ) (
   input  logic                  clk,
+  input  logic                  store_clk,    // ungated: the heap's and symbol store's gates hang on it
   input  logic                  rst,
   input  logic                  scan_en,
 
@@ -219,8 +220,9 @@ module sce_builder #(
 
   assign counting = state == STATE_COUNT;
 
-  // Keep the clock on for packer accesses too, because the heap and symbol store macros run on it
-  assign builder_busy = state != STATE_IDLE || packer_symbol_ce || packer_heap_ce;
+  // The heap and symbol store hang on the ungated clock through their own gates, so the
+  // packer reaches them while this branch is closed
+  assign builder_busy = state != STATE_IDLE;
 
   assign table_select = state == STATE_CLEAR || state == STATE_START || state == STATE_MERGE ||
                         state == STATE_HISTOGRAM || state == STATE_THRESHOLD || state == STATE_SELECT ||
@@ -265,7 +267,7 @@ module sce_builder #(
   );
 
   sce_sram_256x128 u_heap (
-    .clk          (clk),
+    .clk          (store_clk),
     .scan_en      (scan_en),
     .ce           (heap_ce),
     .we           (heap_we),
@@ -301,7 +303,7 @@ module sce_builder #(
   );
 
   sce_sram_256x64 u_symbol_store (
-    .clk          (clk),
+    .clk          (store_clk),
     .scan_en      (scan_en),
     .ce           (store_ce),
     .we           (store_we),
@@ -317,6 +319,13 @@ module sce_builder #(
     .bist_check   (bist_check),
     .bist_error   (bist_error[3])
   );
+
+  // The packer's accesses reach the heap and the symbol store only while this unit is idle or
+  // finishing: check, on the ungated clock, that each one opens its macro's gate
+  packer_heap_open: assert property (@(posedge store_clk) disable iff (rst)
+                                     packer_heap_ce |-> heap_ce && heap_we == packer_heap_we);
+  packer_symbol_open: assert property (@(posedge store_clk) disable iff (rst)
+                                       packer_symbol_ce |-> store_ce && !store_we);
 
   // Symbol lengths
   logic [1023:0] length_table;
@@ -491,9 +500,10 @@ module sce_builder #(
     end
   end
 
-  // Flag a string that runs past the end of the sample
+  // Flag a string that runs past the end of the sample. Clear it while finishing, since this
+  // branch takes no edge once the state is idle
   always_ff @(posedge clk) begin
-    if (rst || state == STATE_IDLE) begin
+    if (rst || state == STATE_IDLE || state == STATE_FINISH) begin
       sample_malformed <= 1'b0;
     end else if (walk_header_done && walk_data_end > {2'b00, sample_size}) begin
       sample_malformed <= 1'b1;

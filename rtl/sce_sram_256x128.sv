@@ -1,6 +1,6 @@
 // 256x128 single-port SRAM with BIST access
 module sce_sram_256x128 (
-  input  logic         clk,
+  input  logic         clk,          // the branch that the macro's gate hangs on
   input  logic         scan_en,
 
   input  logic         ce,
@@ -23,6 +23,7 @@ module sce_sram_256x128 (
   logic         macro_we;
   logic [7:0]   macro_address;
   logic [128-1:0] macro_wdata;
+  logic         macro_clock;
 
   // Select the port; scan shift keeps the macro idle
   assign macro_ce = ~scan_en & (bist_select ? bist_ce : ce);
@@ -30,8 +31,17 @@ module sce_sram_256x128 (
   assign macro_address = bist_select ? bist_address : address;
   assign macro_wdata = bist_select ? {128{bist_data}} : wdata;
 
+  // Clock the macro only in the cycles that use it: an edge with chip enable low
+  // costs a full cycle's clock-pin power and does nothing
+  sce_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (scan_en),
+    .gated_clock (macro_clock)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_address),
