@@ -14,7 +14,7 @@ SDC := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constr
 STAGE_ENV := BUILD_DIR=$(BUILD_DIR) RTL_DIR=$(RTL_DIR) LANES=$(LANES) TMPDIR=/tmp
 
 .PHONY: synth floorplan global_place place mode-timing check-chains cts route eco final gds views check-floorplan early clean test model-test bench-check
-.PHONY: signoff signoff-scripts bench-lanes FORCE
+.PHONY: signoff signoff-scripts power-build bench-lanes FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -171,4 +171,18 @@ signoff-scripts: $(BUILD_DIR)/final.odb
 	CHECK_ODB=$(BUILD_DIR)/final.odb CHECK_SPEF=$(BUILD_DIR)/final.spef POWER_ACTIVITY=$(SIGNOFF_FULL_OUT)/activity/activity.tcl \
 	  openroad -no_init -exit scripts/power_breakdown.tcl || status=1; \
 	$(PYTHON_EXE) scripts/drop_map.py $(SIGNOFF_FULL_OUT)/ir $(BUILD_DIR)/reports/drop_map.png || status=1; \
+	$(MAKE) power-build || status=1; \
 	exit $$status
+
+# Power in the build phase, for information: the sign-off power check on a copy of the
+# configuration whose window spans the workload's table build (1,000 to 46,500 ns)
+BUILD_WINDOW_OUT ?= build/signoff/sce.build_window
+power-build: $(BUILD_DIR)/final.odb
+	sed -e 's/^from_ns = .*/from_ns = 1000/' -e 's/^to_ns = .*/to_ns = 46500/' signoff/sce.toml \
+	  > $(BUILD_DIR)/build_window.toml
+	grep -q '^from_ns = 1000$$' $(BUILD_DIR)/build_window.toml
+	grep -q '^to_ns = 46500$$' $(BUILD_DIR)/build_window.toml
+	signoff run $(BUILD_DIR)/build_window.toml -j 4 --only power --out $(BUILD_WINDOW_OUT)
+	CHECK_ODB=$(BUILD_DIR)/final.odb CHECK_SPEF=$(BUILD_DIR)/final.spef \
+	  POWER_ACTIVITY=$(BUILD_WINDOW_OUT)/activity/activity.tcl \
+	  openroad -no_init -exit scripts/power_breakdown.tcl

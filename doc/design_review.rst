@@ -282,3 +282,109 @@ letters. The cost figures of the specification were read, not recounted.
        cycle more a string (8,192 empty strings: 57,129 build cycles).
      - Timing at the tree stage of the next build. Bench, mutants and
        coverage pass with the change.
+
+Review of release 1.0 and of the power plan
+-------------------------------------------
+
+Release 1.0 (commit ``4ca85fb``, runs R6 and R7) was read from its records,
+scripts and constraints, and the plan for release 1.1 against the
+specification and the power records. No flow was run for either reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1-1
+     - The workload reads 106.75 mW at TT (R6), 73.8 mW of it from
+       Liberty against the plan's 65 mW. The builder's gate opens for
+       every packer access to the heap and symbol store, and the lane and
+       packer gates stay open for the whole column.
+     - Serious
+     - Each macro has a gate of its own on its chip enable; the heap and
+       symbol store gates hang on ``clk``, so the builder's branch stays
+       closed while encoding (specification, Power).
+     - The sign-off ``power`` and ``ir`` checks of the closing run, the
+       power script by unit, gate and macro, the locked bench.
+   * - R1-2
+     - Setup at SS falls from +21.0 ps to -18.3 ps in the ECO, on the heap
+       read, table send and packer output paths; the final stage's 1,196
+       threshold swaps make it up.
+     - Moderate
+     - Open: the paths are to be compared stage by stage before and after
+       the ECO.
+     - The flow's stage timing table and the closing run's ``slack``.
+   * - R1-3
+     - Detailed routing peaks at 41.2 GB and the ECO at 42.7 GB at six
+       threads.
+     - Moderate
+     - Open. The router's log of R6 shows the growth inside the first
+       iteration (5.2 GB after track assignment, 37.1 GB at its end, 40.2 GB
+       peak in the second), not in pin access or global routing.
+     - The ``.time`` records of the closing ``make signoff``.
+   * - R1-4
+     - The README named margins of an outside document.
+     - Minor
+     - The margins are derived in the specification (Power, margins) and
+       set as goals in ``signoff/sce.toml``.
+     - Reading; the sign-off ``goals`` check.
+   * - R1-5
+     - The drop map had no scale or rail labels.
+     - Minor
+     - ``scripts/drop_map.py`` labels each rail and draws a colour bar in
+       percent of VDD.
+     - Reading.
+   * - R1-6
+     - Power and drop were averaged over the whole workload run, two thirds
+       of it the table build, while the drop limit is set at the encode
+       workload.
+     - Serious
+     - The power window is the encode window of the specification
+       (47,000 to 68,800 ns). Release 1.0 reads 97.09 mW and 1.51% drop on
+       VDD there (run R8); the build phase reads 112.43 mW, 1.16 times the
+       encode power.
+     - The sign-off ``power`` and ``ir`` checks with the window;
+       ``make power-build`` for the build phase.
+   * - R1-7
+     - The clearing after reset did not reach the lane tables, whose
+       branch was closed during it.
+     - Moderate
+     - The lane enable takes ``table_select``, so the clear reaches every
+       row, as the specification says.
+     - The assertion ``lane_tables_open`` in every bench run; it fires at
+       80 ns on a copy without ``table_select`` in the lane enable.
+   * - J1
+     - Accesses and pulses from other units into a closed branch are lost.
+     - Serious
+     - The gating plan lists, for each branch, every access and pulse
+       from another unit, and each is in that branch's enable in the same
+       cycle. The first build of the change lost the clearing of the
+       malformed-sample flag, which the builder did only in idle cycles;
+       the bench's ``edge_cases`` run caught it (an END record flagged in
+       error), and the flag is now cleared while finishing.
+     - The locked bench, the assertions on ``clk``.
+   * - J2
+     - The locked bench cannot see a lost access that no output shows.
+     - Serious
+     - Assertions on the ungated ``clk`` in the top level and the builder,
+       one per macro group and cross-branch handshake. Mutants are drawn
+       on the RTL without its assertions, so the assertions catch none of
+       them; survivors are explained in the README.
+     - Every bench run; mutants at the sign-off bars.
+   * - J3
+     - A power goal set before the budget has no margin.
+     - Serious
+     - The goal on ``power_mw`` is 87.4 mW in the encode window, release
+       1.0's Liberty part less 15% with the macro charge; the budget
+       estimates 84.8 mW.
+     - The sign-off ``goals`` check.
+   * - J4
+     - Nothing checked the 2.0% drop target.
+     - Moderate
+     - Goals on ``ir_drop_pct`` (at most 2.0), ``setup_slack_ns`` (at
+       least 0.010) and ``hold_slack_ns`` (at least 0.005).
+     - The sign-off ``goals`` check.

@@ -516,9 +516,9 @@ packer         an open column, its busy      ``build_done`` (one cycle, inside  
                                              the column end, the lanes' lines
 MBIST          MBIST select, run, done       none                                engine reset
 macro (each)   its chip enable               the heap: the packer's reorder      never; in scan shift the
-                                             store reads and writes and the      test enable opens it with
-                                             table read-out; the symbol store:   chip enable held low
-                                             the packer's table read-out
+                                             store reads and writes; the         test enable opens it with
+                                             symbol store: the packer's table    chip enable held low
+                                             read-out
 =============  ============================  ==================================  ===========================
 
 Engine reset (``rst_n`` synchronised) and MBIST select open every unit
@@ -543,12 +543,21 @@ while reset held the gates open was cleared; no legal sequence read the
 stale rows, since every build invalidates the tables again.)
 
 Assertions on the ungated ``clk`` in the top level and the builder check
-each crossing of the table: ring reads and releases open ingest, the table
-accesses and lane work open the lanes, lines and freed lines open both the
-lane and the packer, ``build_done`` opens the packer and ingest, string
-assignments and the column end open the packer, ``build_pending`` opens the
-builder, and each packer access to the heap or the symbol store reaches
-the macro's chip enable and so its gate.
+these crossings in every bench run: ring reads and releases open ingest,
+the builder's table accesses come with ``table_select`` and open the lanes,
+lane work (segments, strings, tokens) opens the lanes, lines and freed
+lines open both the lane and the packer, ``build_done`` opens the packer and
+ingest, string assignments and the column end open the packer,
+``column_done`` opens ingest, MBIST's chip enable comes with every unit
+branch open, each packer access to the heap or the symbol store reaches
+the macro's chip enable, and an idle builder holds no pulse or flag that
+another unit reads (``sample_malformed``, ``build_done``, segments, tokens,
+walk reads, ``table_select``). Several of them reduce to "the column is
+open", which is true of every legal sequence; they guard against a later
+change of an enable. No assertion checks that a macro's chip enable comes
+with its unit's branch open, or the timing of the read data, which the
+fakeram model's unknown output on an idle edge no longer exercises once
+idle edges are gated.
 
 Budget in the encode window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

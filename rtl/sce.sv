@@ -100,7 +100,7 @@ module sce #(
   logic [LANES-1:0] clk_lane;
 
   // Each enable also takes every access and pulse that another unit sends into the branch
-  // in the same cycle (specification, Power, gating plan); the assertions at the end check them
+  // in the same cycle; the assertions at the end check them
   assign ingest_clock_on = s_axis_tvalid | column_open | func_rst;
   assign builder_clock_on = build_pending | builder_busy | func_rst;
   assign lane_clock_on = column_open | table_select | func_rst;
@@ -475,7 +475,12 @@ module sce #(
                                     build_done |-> packer_clock_on && ingest_clock_on);
   strings_open: assert property (@(posedge clk) disable iff (func_rst)
                                  string_assigned || column_end_valid |-> packer_clock_on);
-  build_start_open: assert property (@(posedge clk) disable iff (func_rst)
-                                     build_pending |-> builder_clock_on);
+  column_done_open: assert property (@(posedge clk) disable iff (func_rst)
+                                     column_done |-> ingest_clock_on);
+  table_access_selected: assert property (@(posedge clk) disable iff (func_rst)
+                                          table_hash_ce || table_first_ce |-> table_select);
+  bist_access_open: assert property (@(posedge clk)
+                                     bist_active && bist_ce |-> ingest_clock_on && builder_clock_on && lane_clock_on &&
+                                                                packer_clock_on && mbist_clock_on);
 
 endmodule

@@ -327,6 +327,12 @@ module sce_builder #(
   packer_symbol_open: assert property (@(posedge store_clk) disable iff (rst)
                                        packer_symbol_ce |-> store_ce && !store_we);
 
+  // Nothing that another unit reads may stay set once this branch closes
+  idle_outputs_quiet: assert property (@(posedge store_clk) disable iff (rst)
+                                       state == STATE_IDLE |-> !sample_malformed && !build_done &&
+                                                               segment_valid == '0 && !walk_read_request &&
+                                                               token_pop == '0 && !table_select);
+
   // Symbol lengths
   logic [1023:0] length_table;
   logic          length_clear;

@@ -261,4 +261,43 @@ foreach unit $units {
   }
   puts [format "%-12s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $unit {*}$row [dict get $table $unit leakage] $unit_total]
 }
-puts "power_breakdown: done"
+
+# Print each clock gate's open share: its output's edges against clk's
+if {![info exists ::so::activity(clk)]} {
+  error "power_breakdown: the activity file gives no rate for clk"
+}
+set clock_rate [lindex $::so::activity(clk) 0]
+puts ""
+puts "Clock gates (share of the window's clk edges let through)"
+puts [format "%-44s %8s" gate open]
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  if {![info exists ::so::activity($name.GCLK)]} {
+    error "power_breakdown: the activity file gives no rate for $name.GCLK"
+  }
+  set rate [lindex $::so::activity($name.GCLK) 0]
+  dict set gate_share $name [expr {$rate / $clock_rate}]
+  incr gates
+}
+foreach name [lsort [dict keys $gate_share]] {
+  puts [format "%-44s %7.1f%%" $name [expr {100 * [dict get $gate_share $name]}]]
+}
+
+# Print each macro's power, with the fixed charge apart
+puts ""
+puts "Macros (mW)"
+puts [format "%-44s %9s %9s" macro liberty charge]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set sta_inst [sta::find_instance [$inst getName]]
+  set total [lindex [sta::instance_power $sta_inst $scene] 3]
+  puts [format "%-44s %9.3f %9.3f" [string map {\\ ""} [$inst getName]] [expr {1e3 * $total}] [dict get $macro_charge [$master getName]]]
+}
+puts "power_breakdown: $gates clock gates, done"

@@ -62,6 +62,25 @@ to_ns = 68800
 sources.VDD = [["M9", 45.000, 25.000], ["M9", 45.000, 31.000], ["M9", 45.000, 37.000], ["M9", 39.000, 25.000], ["M9", 39.000, 31.000], ["M9", 39.000, 37.000], ["M9", 45.000, 125.000], ["M9", 45.000, 131.000], ["M9", 45.000, 137.000], ["M9", 39.000, 125.000], ["M9", 39.000, 131.000], ["M9", 39.000, 137.000], ["M9", 95.000, 75.000], ["M9", 95.000, 81.000], ["M9", 95.000, 87.000], ["M9", 89.000, 75.000], ["M9", 89.000, 81.000], ["M9", 89.000, 87.000], ["M9", 145.000, 25.000], ["M9", 145.000, 31.000], ["M9", 145.000, 37.000], ["M9", 139.000, 25.000], ["M9", 139.000, 31.000], ["M9", 139.000, 37.000], ["M9", 145.000, 125.000], ["M9", 145.000, 131.000], ["M9", 145.000, 137.000], ["M9", 139.000, 125.000], ["M9", 139.000, 131.000], ["M9", 139.000, 137.000], ["M9", 195.000, 75.000], ["M9", 195.000, 81.000], ["M9", 195.000, 87.000], ["M9", 189.000, 75.000], ["M9", 189.000, 81.000], ["M9", 189.000, 87.000], ["M9", 245.000, 25.000], ["M9", 245.000, 31.000], ["M9", 245.000, 37.000], ["M9", 239.000, 25.000], ["M9", 239.000, 31.000], ["M9", 239.000, 37.000], ["M9", 245.000, 125.000], ["M9", 245.000, 131.000], ["M9", 245.000, 137.000], ["M9", 239.000, 125.000], ["M9", 239.000, 131.000], ["M9", 239.000, 137.000], ["M9", 295.000, 75.000], ["M9", 295.000, 81.000], ["M9", 295.000, 87.000], ["M9", 289.000, 75.000], ["M9", 289.000, 81.000], ["M9", 289.000, 87.000]]
 sources.VSS = [["M9", 35.000, 75.000], ["M9", 35.000, 81.000], ["M9", 35.000, 87.000], ["M9", 29.000, 75.000], ["M9", 29.000, 81.000], ["M9", 29.000, 87.000], ["M9", 85.000, 25.000], ["M9", 85.000, 31.000], ["M9", 85.000, 37.000], ["M9", 79.000, 25.000], ["M9", 79.000, 31.000], ["M9", 79.000, 37.000], ["M9", 85.000, 125.000], ["M9", 85.000, 131.000], ["M9", 85.000, 137.000], ["M9", 79.000, 125.000], ["M9", 79.000, 131.000], ["M9", 79.000, 137.000], ["M9", 135.000, 75.000], ["M9", 135.000, 81.000], ["M9", 135.000, 87.000], ["M9", 129.000, 75.000], ["M9", 129.000, 81.000], ["M9", 129.000, 87.000], ["M9", 185.000, 25.000], ["M9", 185.000, 31.000], ["M9", 185.000, 37.000], ["M9", 179.000, 25.000], ["M9", 179.000, 31.000], ["M9", 179.000, 37.000], ["M9", 185.000, 125.000], ["M9", 185.000, 131.000], ["M9", 185.000, 137.000], ["M9", 179.000, 125.000], ["M9", 179.000, 131.000], ["M9", 179.000, 137.000], ["M9", 235.000, 75.000], ["M9", 235.000, 81.000], ["M9", 235.000, 87.000], ["M9", 229.000, 75.000], ["M9", 229.000, 81.000], ["M9", 229.000, 87.000], ["M9", 285.000, 25.000], ["M9", 285.000, 31.000], ["M9", 285.000, 37.000], ["M9", 279.000, 25.000], ["M9", 279.000, 31.000], ["M9", 279.000, 37.000], ["M9", 285.000, 125.000], ["M9", 285.000, 131.000], ["M9", 285.000, 137.000], ["M9", 279.000, 125.000], ["M9", 279.000, 131.000], ["M9", 279.000, 137.000]]
 
+# Margins over the limits (specification, Power, margins)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
+
+# Power in the encode window: release 1.0's Liberty part less 15%, with the macro charge
+# (specification, Power, budget)
+[[goal]]
+figure = "power_mw"
+max = 87.4
+
 # Clock-domain crossings and asynchronous inputs (specification, section on clocks and resets)
 [[crossing]]
 scheme = "reset"
