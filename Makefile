@@ -66,21 +66,21 @@ $(BUILD_DIR)/views.inputs: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds FORCE
 	$(call input_hash,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/scan_chains.txt flow/views.tcl flow/views_liberty.tcl flow/settings.tcl $(SDC))
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
-	$(STAGE_ENV) yosys -q -l $(BUILD_DIR)/synth.log -c flow/synth.tcl
+	$(STAGE_ENV) /usr/bin/time -v -o $(BUILD_DIR)/synth.time yosys -q -l $(BUILD_DIR)/synth.log -c flow/synth.tcl
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.inputs
-	$(STAGE_ENV) openroad -no_init -exit -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl
+	$(STAGE_ENV) /usr/bin/time -v -o $(BUILD_DIR)/floorplan.time openroad -no_init -exit -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl
 
 $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.inputs
-	$(STAGE_ENV) openroad -no_init -exit -log $(BUILD_DIR)/global_place.log flow/global_place.tcl
+	$(STAGE_ENV) /usr/bin/time -v -o $(BUILD_DIR)/global_place.time openroad -no_init -exit -log $(BUILD_DIR)/global_place.log flow/global_place.tcl
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.inputs
-	$(STAGE_ENV) openroad -no_init -exit -log $(BUILD_DIR)/place.log flow/place.tcl
+	$(STAGE_ENV) /usr/bin/time -v -o $(BUILD_DIR)/place.time openroad -no_init -exit -log $(BUILD_DIR)/place.log flow/place.tcl
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs
-	$(STAGE_ENV) openroad -no_init -exit -log $(BUILD_DIR)/cts.log flow/cts.tcl
+	$(STAGE_ENV) /usr/bin/time -v -o $(BUILD_DIR)/cts.time openroad -no_init -exit -log $(BUILD_DIR)/cts.log flow/cts.tcl
 
-# Routing and the ECO record their peak memory and time in a .time file
+# Each stage records its peak memory and time in a .time file
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs
 	$(STAGE_ENV) /usr/bin/time -v -o $(BUILD_DIR)/route.time openroad -no_init -exit -log $(BUILD_DIR)/route.log flow/route.tcl
 
@@ -89,7 +89,7 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
 
 # final.def, final.v, final_pg.v and final.spef come with final.odb
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs
-	$(STAGE_ENV) openroad -no_init -exit -log $(BUILD_DIR)/final.log flow/final.tcl
+	$(STAGE_ENV) /usr/bin/time -v -o $(BUILD_DIR)/final.time openroad -no_init -exit -log $(BUILD_DIR)/final.log flow/final.tcl
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.inputs
 	$(STAGE_ENV) $(PYTHON_EXE) flow/gds.py

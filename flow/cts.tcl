@@ -24,21 +24,26 @@ set_dont_use [get_lib_cells $dont_use_cells]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Take the SRAM clock pins off their nets. The tree builder would otherwise put them on
-# a macro tree of their own, clocked well ahead of the registers they talk to.
-set macro_clocks {}
+# Take the SRAM gates' clock pins off their nets. Each macro hangs on a gate of its own,
+# and the tree builder would otherwise cluster the gates with the registers of their branch
+# and leave each macro a cell later than them, or with the unit gates on the root.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set pin [$inst findITerm clk]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-    error "cts: macro [$inst getName] has no clock pin on a net"
+  set net [expr {$pin eq "NULL" ? "NULL" : [$pin getNet]}]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "cts: macro [$inst getName] has no clock gate on its clock pin"
   }
-  lappend macro_clocks [list $pin [$pin getNet]]
-  $pin disconnect
+  set gate [$driver getInst]
+  set gate_clock [$gate findITerm CLK]
+  lappend macro_gates [list $pin $gate $gate_clock [$gate_clock getNet]]
+  $gate_clock disconnect
 }
-puts "cts: [llength $macro_clocks] macro clock pins set aside"
+puts "cts: [llength $macro_gates] macro clock gates set aside"
 
 # Build the trees for clk and tck. The tree builder's macro avoidance is off, because it
 # took each back-to-back macro pair as one rectangle, the open pocket under the shorter
@@ -79,21 +84,52 @@ proc register_leaves {root} {
   return $leaves
 }
 
-# Give each SRAM clock pin a tree buffer of its own beside it, fed from the net that feeds
-# the nearest leaf buffer of its branch. Hung on a leaf net itself, a pin 100 um away
-# got a 300 ps slew and came 190 ps after the registers.
+# Put each SRAM gate just outside the halo, on the side that the macro's pins face
 set buffer_master [[ord::get_db] findMaster $tree_buffer]
-set buffer_width [$buffer_master getWidth]
 set offset [expr {round(($macro_halo + 1.0) * $dbu)}]
-set index 0
-foreach entry $macro_clocks {
-  lassign $entry pin root
+proc place_beside_macro {cell pin} {
+  global offset
   set macro [$pin getInst]
   set pin_box [$pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set macro_box [$macro getBBox]
+  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMax] + $offset}]
+  } else {
+    set x [expr {[$macro_box xMin] - $offset - [[$cell getMaster] getWidth]}]
+  }
+  $cell setLocation $x $pin_y
+  $cell setPlacementStatus PLACED
+}
 
-  # Find the nearest leaf buffer
+# Give each gate a tree buffer beside the macro to drive its clock pin: an ICGx1 took 200 ps
+# and a 290 ps slew into the pin, and the gates are kept out of sizing
+set index 0
+foreach entry $macro_gates {
+  lassign $entry pin gate gate_clock root
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_[incr index]]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  set gated [$pin getNet]
+  $pin disconnect
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  place_beside_macro $buffer $pin
+  place_beside_macro $gate $pin
+}
+
+# Hang each gate of a unit branch on the net that feeds the nearest leaf buffer of its
+# branch. Hung on a leaf net itself, a macro 100 um away got a 300 ps slew and came 190 ps
+# after the registers.
+set root_gates {}
+set branch_gates {}
+foreach entry $macro_gates {
+  lassign $entry pin gate gate_clock root
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set leaf_buffer NULL
   set nearest inf
   foreach leaf [register_leaves $root] {
@@ -108,37 +144,116 @@ foreach entry $macro_clocks {
       set leaf_buffer [$driver getInst]
     }
   }
-  if {$leaf_buffer eq "NULL"} {
-    $pin connect $root
-    puts "cts: [$macro getName] clock left on [$root getName], which has no leaf buffer"
+  if {$leaf_buffer eq "NULL" || [$root getBTermCount] > 0} {
+    lappend root_gates $entry
     continue
   }
-
-  # Place its buffer just outside the halo, on the side that the pins face
   set parent [[$leaf_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
-  set net [odb::dbNet_create $block macro_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set macro_box [$macro getBBox]
-  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set x [expr {[$macro_box xMax] + $offset}]
-  } else {
-    set x [expr {[$macro_box xMin] - $offset - $buffer_width}]
-  }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clock buffered from %s, whose leaf buffer lies %.1f um away" [$macro getName] \
+  $gate_clock connect $parent
+  lappend branch_gates $entry
+  puts [format "cts: %s gated from %s, whose leaf buffer lies %.1f um away" [[$pin getInst] getName] \
     [$parent getName] [expr {$nearest / double($dbu)}]]
-  incr index
 }
 
 # Read the constraints again so that port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
+
+# Mean late arrival of clk at the register clock pins
+proc register_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne "clk" || ![string is double -strict $arrival]} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "cts: no clk register has an arrival"
+  }
+  return [expr {$total / $count}]
+}
+
+# Move a branch gate up its tree, one buffer at a time, while its macro is clocked more than
+# root_window after the registers' mean
+set root_window 20.0
+set target [register_arrival]
+foreach entry $branch_gates {
+  lassign $entry pin gate gate_clock root
+  set macro_name [[$pin getInst] getName]
+  for {set climbed 0} {$climbed < 3} {incr climbed} {
+    set arrival [get_property [get_pins "$macro_name/clk"] arrival_max_rise]
+    set source [$gate_clock getNet]
+    set driver [$source getFirstOutput]
+    if {$arrival <= $target + $root_window || $driver eq "NULL" ||
+        ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    $gate_clock disconnect
+    $gate_clock connect [[[$driver getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s gated from %s, %d levels up, clocked at %.1f ps against the registers' %.1f ps" \
+    $macro_name [[$gate_clock getNet] getName] $climbed \
+    [get_property [get_pins "$macro_name/clk"] arrival_max_rise] $target]
+}
+
+# Hang each gate on the root (the heap and the symbol store) on the input net of the unit
+# gate nearest to it, and add tree buffers ahead of it until its macro is clocked within
+# root_window of the registers' mean, so that the macro keeps its planned arrival
+foreach entry $root_gates {
+  lassign $entry pin gate gate_clock root
+  lassign [$gate getLocation] gate_x gate_y
+  set trunk NULL
+  set nearest inf
+  foreach unit_gate [$block getInsts] {
+    if {![string match ICG* [[$unit_gate getMaster] getName]] || ![string match u_gate_* [$unit_gate getName]] &&
+        ![string match g_lane*u_gate_lane* [$unit_gate getName]]} {
+      continue
+    }
+    set input [[$unit_gate findITerm CLK] getNet]
+    if {$input eq "NULL"} {
+      continue
+    }
+    lassign [$unit_gate getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set trunk $input
+    }
+  }
+  if {$trunk eq "NULL"} {
+    error "cts: no unit gate input net for [$gate getName]"
+  }
+  $gate_clock connect $trunk
+  for {set added 0} {$added < 16} {incr added} {
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins "[[$pin getInst] getName]/clk"] arrival_max_rise]
+    if {$arrival >= $target - $root_window} {
+      break
+    }
+    set buffer [odb::dbInst_create $block $buffer_master macro_delay_buffer_[incr index]]
+    set net [odb::dbNet_create $block macro_delay_net_$index]
+    $net setSigType CLOCK
+    set source [$gate_clock getNet]
+    $gate_clock disconnect
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $gate_clock connect $net
+    $buffer setLocation $gate_x $gate_y
+    $buffer setPlacementStatus PLACED
+  }
+  puts [format "cts: %s gated from %s behind %d tree buffers, clocked at %.1f ps against the registers' %.1f ps" \
+    [[$pin getInst] getName] [$trunk getName] $added $arrival $target]
+}
 
 # Legalize the tree buffers
 detailed_placement
@@ -267,6 +382,7 @@ for {set round 1} {$round <= 4} {incr round} {
 puts "cts: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 
 # Repair setup at SS
 repair_design
