@@ -388,3 +388,76 @@ specification and the power records. No flow was run for either reading.
      - Goals on ``ir_drop_pct`` (at most 2.0), ``setup_slack_ns`` (at
        least 0.010) and ``hold_slack_ns`` (at least 0.005).
      - The sign-off ``goals`` check.
+
+Review of the clock-gating change
+---------------------------------
+
+The change of commit ``9123a91`` was reviewed against the requirements and
+this specification by working ten cases cycle by cycle through the RTL,
+with bench runs of the commit, of its parent, with each unit enable forced
+on, with every macro gate bypassed, and with single faults planted in
+copies: a build start and install with every context idle, ``build_done``
+with the packer's branch closed, the packer's table read-out with the
+builder's branch closed, a column the cycle after a build, a ``clk`` reset
+in mid-column and the clearing after it, MBIST with every branch closed
+before the TAP starts it, shift and capture, the first transfer after a
+gate opens, a lane whose contexts empty and refill, and every register of
+a gated branch that another unit reads. The flow, scan and four-state
+netlist runs and other lane counts were not part of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The clock-tree stage took each macro's clock pin off its net and
+       hung it on a buffer beside the nearest leaf; with the gates in the
+       wrappers the pins' nets were the gates' outputs, so the step found
+       no leaf and left every macro on an ``ICGx1``, and the heap and
+       symbol store gates on the root.
+     - Serious (flow)
+     - The stage takes the gates' clock pins off their nets, gives each
+       macro a tree buffer after its gate, and hangs each gate at the
+       arrival of its unit's registers (run R9: every macro within 18 ps
+       of their 453 ps mean, where an ``ICGx1`` driving the pin took
+       200 ps).
+     - The clock-tree stage's log and timing report; ``check_clock.tcl``.
+   * - G-2
+     - Several assertions could not fail (``build_pending`` opening the
+       builder is a term of its enable), others reduce to "the column is
+       open", and some crossings had none (``column_done``, the idle
+       builder's outputs, MBIST's chip enable, the builder's table
+       accesses without ``table_select``).
+     - Moderate
+     - The tautology is removed and the four crossings have assertions;
+       the specification lists what is and is not checked.
+     - Every bench run. The idle-output assertion fires in ``edge_cases``
+       with the malformed flag cleared only when idle.
+   * - G-3
+     - Gated macros take no edge without chip enable, so the fakeram
+       model's unknown output on such an edge no longer checks that read
+       data is used only in the cycle after a read.
+     - Minor
+     - Not changed; with every macro gate bypassed all twelve runs gave
+       the same outputs cycle by cycle.
+     - Listed as open.
+   * - G-4
+     - The gating table named the table read-out among the heap's
+       accesses; the packer's TABLE record reads only the symbol store and
+       the length flops. A comment cited the specification.
+     - Minor
+     - Corrected.
+     - Reading.
+
+Cases 1 to 6 and 9 to 10 hold in full: a build runs only inside an open
+column, ``build_done`` cannot come with the packer closed, the idle builder
+passes the packer's accesses to the gates on ``clk``, a mid-column reset
+leaves no valid lane-table row (the parent left 74 hash and 27 first-byte
+rows in each lane), and with the builder's branch forced on every run gives
+the same outputs. Case 7 holds by reading, and case 8 in simulation, its
+timing being G-1.

@@ -43,6 +43,11 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
+
+# Repair what the setup and hold repairs broke, before the wires are drawn. In run R6 a
+# setup clone left a heap read bit at 33 loads, and the ECO's fanout buffer on it cost its
+# paths 40 ps after extraction.
+repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

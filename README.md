@@ -20,9 +20,16 @@ signoff/sce.toml --release` at `4ca85fb` on R6's build, gave SIGNOFF PASS
 with 30 checks passed, the lock and the record among them (frozen, antenna,
 levels and faults not applicable). Later commits change only the run
 records and documents (`runs/r6_release.rst`).
-`signoff/pending` is empty; what stays open is listed under What is open
-(power against the plan, the ECO's memory and setup loss, and two
-surviving mutants).
+`signoff/pending` is empty; what stays open is listed under What is open.
+
+**Release 1.1 (power recovery) is in progress and not signed off.** The RTL
+is reopened for clock gating (section RTL freeze), and power and drop are
+now judged in the encode window of the workload run (specification,
+Power), where release 1.0 reads 97.09 mW and 1.51% drop (run R8).
+`runs/signoff.csv` is still R6's record, taken over the whole workload
+run, so a release run at a later commit fails its record check on
+`power_mw` until release 1.1 is recorded. Release 1.0 stays buildable from
+its commit.
 
 ![Layout of sce after routing, run R3, which R6 rebuilt to the same DEF](runs/sce_route.png)
 
@@ -44,14 +51,14 @@ power figure that involves a macro is an estimate.
 | Compression of short strings (design review S1) | no symbol across strings | 4,096 strings `ab`: 8,192 CODE bytes for 8,192 bytes; short strings from a small set: 6,000 | B6 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 in control logic | B6 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | B6 |
-| Setup, every mode, SS, 5% OCV | slack at least 0 (issue: +10 ps) | +14.5 ps at SS in func and mbist (an output port; +15.5 ps register to register, from the heap read to the packer), +4.53 ns in the scan modes | R6 |
-| Hold at SS, TT and FF | slack at least 0 (issue: +5 ps) | +8.1 ps at FF in every mode (`scan_in[15]`), +16.8 ps at TT, +36.9 ps at SS | R6 |
+| Setup, every mode, SS, 5% OCV | slack at least 0 (margin +10 ps, specification, Power) | +14.5 ps at SS in func and mbist (an output port; +15.5 ps register to register, from the heap read to the packer), +4.53 ns in the scan modes | R6 |
+| Hold at SS, TT and FF | slack at least 0 (margin +5 ps, specification, Power) | +8.1 ps at FF in every mode (`scan_in[15]`), +16.8 ps at TT, +36.9 ps at SS | R6 |
 | Routing, DRC and LVS | no violation, M1 to M7 | 0 detailed-route violations, 0 antenna violations; the routing, drc and lvs checks pass | R6 |
 | RTL comparison | every register paired | the rtl, equiv and gatesim checks pass; 5 of 52,573 compare points rest on 20,000 random cycles | R6 |
 | Crossings | each synchroniser first stage feeds only its second stage | passes | R6 |
 | SLVT share | at most 35% of instances | 3.6% of 103,941 instances | R6 |
-| Static IR drop | 2.4% at the workload's power (issue: 2.2%) | 2.15% on VDD at the single-count macro, 1.41% on VSS | R6 |
-| Power at the workload | none (plan 65 mW) | 106.8 mW at TT (sign-off power check), 33 mW of it the fixed charge for the ten macros | R6 |
+| Static IR drop | 2.4% at the workload's power (margin 2.0%, specification, Power) | 2.15% on VDD at the single-count macro, 1.41% on VSS, over the whole workload run; 1.51% and 1.42% in the encode window | R6, R8 |
+| Power at the workload | none (plan 65 mW) | 106.8 mW at TT over the whole run (sign-off power check), 33 mW of it the fixed charge for the ten macros; 97.09 mW in the encode window, 112.43 mW in the build phase | R6, R8 |
 | Die area | 50,780 to 52,850 um2 | 52,488 um2 (324.0 x 162.0 um) | R6 |
 | Utilization | 52% within one point | 52.6% at the end | R6 |
 | Instances | 100,000 planned | 96,300 synthesised cells (sign-off bar 150,000), 103,941 instances in all | R6 |
@@ -107,6 +114,23 @@ rows of the reorder store (256 / (4 LANES), capped at 32), where it had 32 at
 every lane count, and an assertion in the packer fails a write into a full
 region. At two lanes both figures are 32, so the netlist is unchanged;
 synthesis reads the RTL without its assertions.
+
+The RTL was reopened for release 1.1 in `9123a91`, for power. In the
+encode window of release 1.0 (run R8) the builder's branch was open 35.5%
+of the cycles with no work of its own, only to clock the heap for the
+packer's reorder store, and the ten macros drew 2.69 mW each at every edge
+whether or not they were accessed: the three idle builder macros 2.87 mW,
+and the two ring macros, accessed in 34.8% of the cycles, 3.5 mW on idle
+edges. Each macro now has a gate on its chip enable, the heap's and symbol
+store's gates hang on `clk` so that the packer reaches them with the
+builder's branch closed, and the lane enable takes `table_select`, so the
+clearing after reset reaches the lane tables (design review R1-7). The
+builder clears its malformed-sample flag while finishing, since an idle
+builder takes no edge. Assertions on `clk` check the cross-branch accesses
+(`aa5a6e9`). The RTL is frozen again at `aa5a6e9`. The two-lane bench
+figures are unchanged (1,978 lookups per kcycle, 46,043 build cycles), and
+the mutants and coverage of that RTL are in run B8
+(`runs/r9_gated_build.rst`).
 
 ## What is open
 
