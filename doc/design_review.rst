@@ -315,9 +315,16 @@ specification and the power records. No flow was run for either reading.
        read, table send and packer output paths; the final stage's 1,196
        threshold swaps make it up.
      - Moderate
-     - Open: the paths are to be compared stage by stage before and after
-       the ECO.
-     - The flow's stage timing table and the closing run's ``slack``.
+     - R6's routed and ECO databases, timed at SS with their own SPEF,
+       give the worst endpoint ``m_axis_tdata[197]`` +21.1 ps before the
+       ECO and -18.3 ps after. The ECO's slew and fanout repair put a
+       buffer (``fanout21236``) on heap read bit 2, which the routing
+       stage's setup repair had left at 33 loads by a clone, one over the
+       limit of 32, and the buffer adds 40 ps. The routing stage now
+       repairs slew, capacitance and fanout again after its setup and hold
+       repairs, before the wires are drawn.
+     - The flow's stage timing table and the closing run's ``slack``;
+       the count of the final stage's threshold swaps against R6's 1,196.
    * - R1-3
      - Detailed routing peaks at 41.2 GB and the ECO at 42.7 GB at six
        threads.
