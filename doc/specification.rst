@@ -603,10 +603,14 @@ The tree's leaf buffers were all ``BUFx12`` in release 1.0, and they took
 pins, 8 to 10 fF with its wire (run C1: 16,573 sinks under 1,809 leaves),
 far below what a ``BUFx12`` drives within the slew that the sign-off
 electrical check allows, so a smaller leaf would meet the slew at that load.
-Sizing the leaves from sink count and slew is a change of the tree
-builder's buffer list; it is judged at the clock-tree stage on skew, slew
-and power before it enters the flow, and recorded with the run that tries
-it.
+Sizing the leaves from sink count and slew was tried at the clock-tree
+stage of run R9, with ``BUFx4`` as the tree builder's sink buffer: the
+builder clusters sinks by the sink buffer's largest load, so the smaller
+buffer gave 2,941 leaves where ``BUFx12`` gave 1,584, with dummy loads to
+balance them, 0.8 mW more clock power (default activity, placement
+parasitics) and -39.1 ps setup at SS against -0.1 ps. The leaves stay
+``BUFx12``; a smaller leaf would need clusters sized by sink count rather
+than by the buffer's load limit.
 
 Margins
 ~~~~~~~

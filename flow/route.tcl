@@ -44,10 +44,16 @@ repair_timing -setup -setup_margin 10 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 
-# Repair what the setup and hold repairs broke, before the wires are drawn. In run R6 a
-# setup clone left a heap read bit at 33 loads, and the ECO's fanout buffer on it cost its
-# paths 40 ps after extraction.
+# Repair what the setup and hold repairs broke, before the wires are drawn, and time the
+# result again. In run R6 a setup clone left a heap read bit at 33 loads, and the ECO's
+# fanout buffer on it cost its paths 40 ps after extraction. The fanout repair puts in
+# small buffers (a BUFx2 on 32 loads in R9's first try, -100.9 ps), so setup is repaired
+# after it, without clones, which would break the fanout limit again.
 repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_gate_cloning
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
