@@ -321,3 +321,23 @@ database.
      - --
      - --
      - ``r8_encode_window.rst``
+   * - B8 bench, mutants and coverage of the gated RTL
+     - ``aa5a6e9``
+     - RTL bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``r9_gated_build.rst``
+   * - R9 first build of the gated RTL (stage by stage)
+     - ``c23b9d0``
+     - clock tree; global route, repaired
+     - -13.5
+     - -23.5
+     - FF +10.1, SS +35.2
+     - 0
+     - --
+     - 52% at the tree
+     - ``r9_gated_build.rst``

@@ -134,20 +134,32 @@ the mutants and coverage of that RTL are in run B8
 
 ## What is open
 
-- The ECO loses 39 ps of setup between its repair's estimate and the routed
-  wires (-18.3 ps at SS after it, in R3 and again in R6), which the final
-  stage's threshold swaps make up (+15.4 ps in the flow's timing, +14.5 ps
-  in the sign-off run). The cause within the ECO was not isolated
-  (`runs/r3_clean_build.rst`).
-- Hold at FF is +8.1 ps, from `scan_in[15]`, whose input delay is the scan
-  budget, and setup +14.5 ps at an output port: both above the issue's
-  margins, not by much.
-- Power 106.8 mW at TT against the plan's 65 mW. The lane and packer clock gates stay open for the
-  whole column, and the builder's gate opens for every packer read (run C1
-  gives the proposals, none built; the RTL is frozen).
-- The ECO stage's detailed routing takes the whole die (42.7 GB peak and
-  59 min at six threads in R6), so it cannot run beside a sign-off run.
-  OpenROAD's detailed router has no option that limits it to given nets.
+- Release 1.1 is not signed off. Its RTL, specification, bench runs (B8)
+  and flow changes are in, and run R9 builds it stage by stage
+  (`runs/r9_gated_build.rst`); the closing `make signoff` from a clean
+  checkout, the record of `runs/signoff.csv` and the release run are still
+  to come, so the encode-window power target (at most 87.4 mW, release
+  1.0's Liberty part less 15%) and the 2.0% drop target are not yet
+  measured on the gated design.
+- The ECO's 39 ps setup loss of R6 came from a fanout buffer on a heap read
+  bit (design review R1-2). The routing stage now repairs fanout before the
+  wires are drawn; whether the final stage's threshold swaps shrink from
+  R6's 1,196 to a trim is measured by R9's final stage.
+- The detailed router's memory (41.2 GB in R6's routing, 42.7 GB in its
+  ECO, at six threads) is not explained. It grows inside the first
+  iteration, after pin access and global routing. R9's ECO runs with two
+  malloc arenas to test whether freed memory held by the threads' arenas
+  makes up the peak. The ECO's detailed routing still sweeps the die.
+- Hold at FF is +8.1 ps in R6, from `scan_in[15]`, whose input delay is the
+  scan budget, and setup +14.5 ps at an output port: above the
+  specification's margins (+5 and +10 ps), not by much.
+- Gated macros take no clock edge without chip enable, so the fakeram
+  model's unknown output on an idle edge no longer checks that read data is
+  used only in the cycle after its read (design review G-3). With every
+  macro gate bypassed, all twelve bench runs give the same outputs.
+- Each macro gate's enable is its chip enable, so the enable paths (the
+  ring's arbitration, the builder's table writes) now end at a gate whose
+  clock comes a buffer ahead of its macro's; R9 times them.
 - An empty first sample from random flop values is fixed by the same gate
   as S1-1 but is not covered by a bench run. The bench assumes two lanes in
   three places: at one lane every bench run passes but the rate, the sets
@@ -156,11 +168,21 @@ the mutants and coverage of that RTL are in run B8
   hang of design review S1-6 is fixed), with the 1 KB rate at 779 lookups
   per kcycle (run B7). Nothing checks that a build sets the reorder rows to
   match `LANES` other than the top level's own derivation.
-- Two mutants survive the bench (run B6). One holds the packer's clock gate
-  open after reset, which only costs power. The other resets ingest's
+- Three mutants survive the bench (run B8). One holds the packer's clock
+  gate open after reset, which only costs power. One resets ingest's
   `string_pending` to 1; no port can see it, because the stray string it
   hands off after a reset reaches no lane and no packer and only moves the
-  next context choice (`runs/b6_walk_latch.rst`).
+  next context choice (`runs/b6_walk_latch.rst`). The third makes the
+  clear state's branch of the builder's state register apply in every
+  state; where no other branch matches, in finishing, it holds the builder
+  there until its step count reaches 255 instead of until `build_pending`
+  falls. Release 1.0's bench caught the same mutant in `edge_cases`,
+  because the malformed-sample flag was cleared only when idle and the
+  next column's END record came out flagged; release 1.1 clears the flag
+  while finishing, so the longer finish only delays the next build's start
+  by up to 255 cycles, which no run measures. A copy of the RTL with that
+  finishing rule passes all twelve runs at `aa5a6e9` and fails `edge_cases`
+  at `4ca85fb`.
 ## Using it
 
 The tools are those of this machine: `signoff` (the project's sign-off),
@@ -173,7 +195,7 @@ The tools are those of this machine: `signoff` (the project's sign-off),
 | `make test` | The test command: the model's self-test, the bench with its mutants and coverage, the flow through global placement with the scan chains, the floorplan and chain checks, and the early sign-off |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco`, `final`, `gds` | Flow stages into `build/sce/`; a stage runs again only when its inputs' content changes. `eco` repairs slew, setup and hold on the routed database and routes the changed nets again |
 | `make views` | Hand-off views of the final database into `build/sce/views/`: LEF abstract with the free M7 stripes, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode and the chain order |
-| `make signoff` | A clean build to GDS and the views, then `signoff run signoff/sce.toml` and the project's own scripts |
+| `make signoff` | A clean build to GDS and the views, then `signoff run signoff/sce.toml` and the project's own scripts, the build-phase power among them |
 | `make bench-lanes` | The bench at one and three lanes (`LANES_LIST`), with vector sets made by the model for each count; not part of `make test` |
 | `make check-floorplan`, `make check-chains` | Hold the globally placed design to the floorplan, scan and chain targets |
 | `make mode-timing` | Setup slack of each mode on the placed database |
@@ -190,8 +212,8 @@ database, cover what the sign-off command does not measure:
 | `scripts/check_chains.tcl` | Sixteen chains within 2%, hops up to 30 um, lockup latches, chain ends, each synchroniser first stage followed by its own second stage, the chain file against the nets |
 | `scripts/check_targets.tcl` | SLVT share, utilization, clock insertion delay and spread at the registers |
 | `scripts/check_clock.tcl` | `clk` and `tck` arrival and spread by sink group (flops, SRAM clock pins, lockup latches, each gated branch), against 100 ps |
-| `scripts/power_breakdown.tcl` | Power by component and by unit at TT, with the sign-off run's workload activity |
-| `scripts/drop_map.py` | Draws the sign-off run's static drop of each rail as a picture (`reports/drop_map.png`) |
+| `scripts/power_breakdown.tcl` | Power by component and by unit at TT in the sign-off run's encode window, each clock gate's open share and each macro's power; `make power-build` runs it on the build phase (1,000 to 46,500 ns) for information |
+| `scripts/drop_map.py` | Draws the sign-off run's static drop of each rail, labelled, with a colour bar in percent of VDD (`reports/drop_map.png`) |
 
 `views/` holds the LEF abstract and the three Liberty models of runs R4, R5 and R6 (the same files), which
 `make views` writes; the sign-off run's `rebuilt` check compares them with the
