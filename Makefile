@@ -84,10 +84,8 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs
 	$(STAGE_ENV) /usr/bin/time -v -o $(BUILD_DIR)/route.time openroad -no_init -exit -log $(BUILD_DIR)/route.log flow/route.tcl
 
-# The ECO runs with two malloc arenas, to find whether the detailed router's peak (42.7 GB
-# in run R6) is freed memory that each thread's own arena holds
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
-	$(STAGE_ENV) MALLOC_ARENA_MAX=2 /usr/bin/time -v -o $(BUILD_DIR)/eco.time openroad -no_init -exit -log $(BUILD_DIR)/eco.log flow/eco.tcl
+	$(STAGE_ENV) /usr/bin/time -v -o $(BUILD_DIR)/eco.time openroad -no_init -exit -log $(BUILD_DIR)/eco.log flow/eco.tcl
 
 # final.def, final.v, final_pg.v and final.spef come with final.odb
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs

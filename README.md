@@ -147,9 +147,11 @@ the mutants and coverage of that RTL are in run B8
   R6's 1,196 to a trim is measured by R9's final stage.
 - The detailed router's memory (41.2 GB in R6's routing, 42.7 GB in its
   ECO, at six threads) is not explained. It grows inside the first
-  iteration, after pin access and global routing. R9's ECO runs with two
-  malloc arenas to test whether freed memory held by the threads' arenas
-  makes up the peak. The ECO's detailed routing still sweeps the die.
+  iteration, after pin access and global routing (5.2 GB after track
+  assignment, 37.1 GB at the end of the first iteration). Whether freed
+  memory held in the threads' malloc arenas makes up the peak is untested;
+  a run with `MALLOC_ARENA_MAX=2` was left out of R9 for its time. The
+  ECO's detailed routing still sweeps the die.
 - Hold at FF is +8.1 ps in R6, from `scan_in[15]`, whose input delay is the
   scan budget, and setup +14.5 ps at an output port: above the
   specification's margins (+5 and +10 ps), not by much.
