@@ -29,7 +29,10 @@ proc vt_swap_setup {target_ps max_passes} {
         if {![$pin is_driver]} continue
         set inst [$pin instance]
         set name [get_full_name $inst]
-        set master [[$block findInst $name] getMaster]
+        # An input port starts the path
+        set db_inst [$block findInst $name]
+        if {$db_inst eq "NULL"} break
+        set master [$db_inst getMaster]
         # The launching register or macro ends the data path; what follows is its clock
         if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} break
         set faster [vt_faster [$master getName]]
