@@ -80,3 +80,73 @@ Clock tree, after repair                +9.9 / +13.6    -0.1 / +14.9
 Global route                            -54.4 / -2.5    -53.9 / -10.7
 Global route, after repair              +3.2 / +10.0    -13.5 / +10.1
 ======================================  ==============  ==============
+Routing, ECO and final stage
+----------------------------
+
+Detailed routing ended with 0 violations and 0 antenna violations, and the
+routed, extracted database read -9.8 ps at SS and +1.8 ps hold at FF. No
+fanout limit was broken after routing, so the ECO had no fanout buffer to
+add. The ECO itself failed: after repairing 644 cells and rerouting 1,278
+nets, its detailed routing stopped in the second iteration on two scan
+pins without an access point::
+
+    [ERROR DRT-1231] Pin u_mbist.bist_pass\[9\]/SI does not have access point
+    [ERROR DRT-1231] Pin u_packer.m_axis_tdata\[84\]/SE does not have access point
+
+The final stage was then run on the routed database and its extraction in
+place of the ECO's (not a flow that the Makefile runs), after a fix to the
+threshold swaps, which stopped on a path from an input port. Its 420 swaps
+(362 R to L, 58 L to SL; R6 took 1,196) took setup at SS from -11.8 ps to
++14.7 ps; hold stayed +23.9 ps at SS and +1.8 ps at FF, under the 5 ps
+margin, since no ECO repaired it.
+
+Sign-off checks on that database
+--------------------------------
+
+``signoff run --only power,ir`` and ``--only slack,clocks,electrical`` on
+the final database (commit ``65931b0``): power, drop, slack and electrical
+pass. In the encode window:
+
+========================  ==============  ==============  ==============
+Figure                    R6 (whole run)  R8 (window)     R9 (window)
+========================  ==============  ==============  ==============
+power_mw                  106.75          97.09           85.01
+Liberty part              73.75           64.09           52.01
+clock_power_mw            19.06           15.98           13.18
+sequential_power_mw       19.66           16.63           13.77
+combinational_power_mw    8.77            9.58            9.71
+macro_power_mw (Liberty)  26.26           21.91           15.35
+drop on VDD               2.153%          1.513%          1.445%
+drop on VSS               1.41%           1.419%          1.402%
+build phase power         --              112.43          93.58
+========================  ==============  ==============  ==============
+
+The Liberty part is 18.9% below R8's (the budget estimated 51.8 mW, 18%).
+By unit, from ``power_breakdown.tcl`` (mW, the fixed charge apart):
+
+==========  ======  ======  ============================================
+Unit        R8      R9      Open share in the window (R9)
+==========  ======  ======  ============================================
+ingest      8.59    5.08    branch 100%, ring macros 34.8%
+builder     10.26   1.83    branch 0%, heap 35.5%, three others 0%
+lane 0      20.00   19.85   branch 100%, tables 99.7%
+lane 1      19.24   19.54   branch 100%, tables 99.7%
+packer      4.94    4.86    branch 100%
+==========  ======  ======  ============================================
+
+Stage time and peak memory (``/usr/bin/time``, six threads in routing):
+
+==========  ==========  ===========
+Stage       Time        Peak memory
+==========  ==========  ===========
+synthesis   1 min 37 s  0.4 GB
+clock tree  14 min      2.4 GB
+routing     1 h 28 min  40.9 GB
+ECO         40 min      42.4 GB (failed)
+final       3 min 23 s  4.7 GB
+==========  ==========  ===========
+
+Not run on R9: the ECO to completion, GDS, views, the full sign-off run,
+the project's netlist scripts (chains, MBIST, four-state) and the release
+run. R9 is therefore no release figure; it sets the plan for the clean
+build.

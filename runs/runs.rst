@@ -331,13 +331,13 @@ database.
      - --
      - --
      - ``r9_gated_build.rst``
-   * - R9 first build of the gated RTL (stage by stage)
-     - ``c23b9d0``
-     - clock tree; global route, repaired
-     - -13.5
-     - -23.5
-     - FF +10.1, SS +35.2
+   * - R9 first build of the gated RTL (stage by stage; ECO failed, final stage on the routed database)
+     - ``65931b0``
+     - final; ``signoff run --only power,ir,slack,clocks,electrical``
+     - +14.7
      - 0
-     - --
+     - FF +1.8, SS +23.9
+     - 0
+     - 0
      - 52% at the tree
      - ``r9_gated_build.rst``

@@ -25,11 +25,24 @@ records and documents (`runs/r6_release.rst`).
 **Release 1.1 (power recovery) is in progress and not signed off.** The RTL
 is reopened for clock gating (section RTL freeze), and power and drop are
 now judged in the encode window of the workload run (specification,
-Power), where release 1.0 reads 97.09 mW and 1.51% drop (run R8).
+Power). Run R9 built the gated RTL stage by stage (its ECO failed, so its
+final stage ran on the routed database) and measured it with the sign-off
+power, drop and timing checks:
+
+| Figure (TT, encode window unless noted) | Release 1.0, whole run (R6) | Release 1.0 (R8) | Release 1.1 build (R9) |
+|---|---|---|---|
+| `power_mw` | 106.75 | 97.09 | 85.01 (goal at most 87.4) |
+| Liberty part (less the 33 mW macro charge) | 73.75 | 64.09 | 52.01, 18.9% below R8 (target 15%) |
+| Clock, sequential, combinational, macro (Liberty) | 19.06, 19.66, 8.77, 26.26 | 15.98, 16.63, 9.58, 21.91 | 13.18, 13.77, 9.71, 15.35 |
+| Static drop, VDD and VSS | 2.153%, 1.41% | 1.513%, 1.419% | 1.445%, 1.402% (target 2.0%) |
+| Build phase, 1,000 to 46,500 ns | -- | 112.43 | 93.58 |
+| Setup at SS, hold at FF | +14.5, +8.1 ps | -- | +14.7, +1.8 ps (no ECO) |
+| Threshold swaps in the final stage | 1,196 | -- | 420 |
+
 `runs/signoff.csv` is still R6's record, taken over the whole workload
 run, so a release run at a later commit fails its record check on
-`power_mw` until release 1.1 is recorded. Release 1.0 stays buildable from
-its commit.
+`power_mw` until release 1.1 is recorded by a clean `make signoff`. Release
+1.0 stays buildable from its commit.
 
 ![Layout of sce after routing, run R3, which R6 rebuilt to the same DEF](runs/sce_route.png)
 
@@ -135,18 +148,23 @@ the mutants and coverage of that RTL are in run B8
 ## What is open
 
 - Release 1.1 is not signed off. Its RTL, specification, bench runs (B8)
-  and flow changes are in, and run R9 builds it stage by stage
-  (`runs/r9_gated_build.rst`); the closing `make signoff` from a clean
-  checkout, the record of `runs/signoff.csv` and the release run are still
-  to come, so the encode-window power target (at most 87.4 mW, release
-  1.0's Liberty part less 15%) and the 2.0% drop target are not yet
-  measured on the gated design.
+  and flow changes are in. R9 measured the gated design in the encode
+  window (85.01 mW, 18.9% below release 1.0's Liberty part, 1.445% drop),
+  but R9 is not a clean build: its clock-tree and routing stages ran again
+  from saved databases, and its ECO failed. The closing `make signoff` from
+  a clean checkout, the record of `runs/signoff.csv`, the project's netlist
+  scripts on the gated design and the release run are still to come.
+- R9's ECO stopped in its detailed routing on two scan pins with no access
+  point (`DRT-1231`, `u_mbist.bist_pass[9]/SI` and
+  `u_packer.m_axis_tdata[84]/SE`), after repairing 644 cells. The cause is
+  not found; without the ECO, hold at FF is +1.8 ps, under the
+  specification's +5 ps margin.
 - The ECO's 39 ps setup loss of R6 came from a fanout buffer on a heap read
   bit (design review R1-2). The routing stage now repairs fanout before the
-  wires are drawn; whether the final stage's threshold swaps shrink from
-  R6's 1,196 to a trim is measured by R9's final stage.
+  wires are drawn; R9's routed database broke no fanout limit, and its final
+  stage needed 420 threshold swaps where R6 needed 1,196.
 - The detailed router's memory (41.2 GB in R6's routing, 42.7 GB in its
-  ECO, at six threads) is not explained. It grows inside the first
+  ECO; 40.9 GB and 42.4 GB in R9, at six threads) is not explained. It grows inside the first
   iteration, after pin access and global routing (5.2 GB after track
   assignment, 37.1 GB at the end of the first iteration). Whether freed
   memory held in the threads' malloc arenas makes up the peak is untested;
@@ -160,8 +178,9 @@ the mutants and coverage of that RTL are in run B8
   used only in the cycle after its read (design review G-3). With every
   macro gate bypassed, all twelve bench runs give the same outputs.
 - Each macro gate's enable is its chip enable, so the enable paths (the
-  ring's arbitration, the builder's table writes) now end at a gate whose
-  clock comes a buffer ahead of its macro's; R9 times them.
+  ring's arbitration, the builder's table writes) end at a gate whose clock
+  comes up to three tree levels ahead of its macro's. They met setup in
+  R9 (worst +9.9 ps at the tree), with little to spare.
 - An empty first sample from random flop values is fixed by the same gate
   as S1-1 but is not covered by a bench run. The bench assumes two lanes in
   three places: at one lane every bench run passes but the rate, the sets
