@@ -150,3 +150,7 @@ Not run on R9: the ECO to completion, GDS, views, the full sign-off run,
 the project's netlist scripts (chains, MBIST, four-state) and the release
 run. R9 is therefore no release figure; it sets the plan for the clean
 build.
+
+``r9_drop_map.png`` is ``scripts/drop_map.py`` on R9's drop analysis in the
+encode window, with the rail labels and the colour bar in percent of VDD;
+``r9_route.png`` is the routing stage's layout picture.
