@@ -54,7 +54,7 @@ $(BUILD_DIR)/route.inputs: $(BUILD_DIR)/cts.odb FORCE
 	$(call input_hash,$(BUILD_DIR)/cts.odb flow/route.tcl flow/route_procs.tcl flow/settings.tcl $(SDC))
 
 $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/route.odb FORCE
-	$(call input_hash,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef flow/eco.tcl flow/route_procs.tcl flow/settings.tcl $(SDC))
+	$(call input_hash,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/route_procs.tcl flow/settings.tcl $(SDC))
 
 $(BUILD_DIR)/final.inputs: $(BUILD_DIR)/eco.odb FORCE
 	$(call input_hash,$(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef flow/final.tcl flow/vt_swap.tcl flow/settings.tcl $(SDC))
@@ -85,7 +85,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs
 	$(STAGE_ENV) /usr/bin/time -v -o $(BUILD_DIR)/route.time openroad -no_init -exit -log $(BUILD_DIR)/route.log flow/route.tcl
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
-	$(STAGE_ENV) /usr/bin/time -v -o $(BUILD_DIR)/eco.time openroad -no_init -exit -log $(BUILD_DIR)/eco.log flow/eco.tcl
+	$(STAGE_ENV) /usr/bin/time -v -o $(BUILD_DIR)/eco.time flow/eco.sh
 
 # final.def, final.v, final_pg.v and final.spef come with final.odb
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs

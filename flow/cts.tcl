@@ -160,12 +160,12 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
-# Mean late arrival of clk at the register clock pins
-proc register_arrival {} {
-  set total 0.0
-  set count 0
+# The clock pins of the cells whose name matches a pattern that clk reaches, each with its
+# late arrival
+proc clk_sink_arrivals {cell_pattern} {
+  set sinks {}
   foreach pin [get_pins -hierarchical */CLK] {
-    if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    if {![regexp $cell_pattern [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
     set clocks [get_property $pin clocks]
@@ -173,6 +173,16 @@ proc register_arrival {} {
     if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne "clk" || ![string is double -strict $arrival]} {
       continue
     }
+    lappend sinks $pin $arrival
+  }
+  return $sinks
+}
+
+# Mean late arrival of clk at the register clock pins
+proc register_arrival {} {
+  set total 0.0
+  set count 0
+  foreach {pin arrival} [clk_sink_arrivals {^(SDF|DFF)}] {
     set total [expr {$total + $arrival}]
     incr count
   }
@@ -275,15 +285,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set sink_count [dict create]
   set total 0.0
   set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {![regexp {^(SDF|DFF|DLL|DHL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    set clocks [get_property $pin clocks]
-    set arrival [get_property $pin arrival_max_rise]
-    if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne "clk" || ![string is double -strict $arrival]} {
-      continue
-    }
+  foreach {pin arrival} [clk_sink_arrivals {^(SDF|DFF|DLL|DHL)}] {
     set total [expr {$total + $arrival}]
     incr count
     set net [[sta::sta_to_db_pin $pin] getNet]

@@ -1,6 +1,7 @@
-# Timing ECO on the routed database: setup and hold repair against the extracted
-# parasitics of the routing stage, then legalization of the changed cells only, and
-# incremental global and detailed routing of the nets whose pins changed or moved.
+# Timing ECO on the routed database, first session: setup and hold repair against the
+# extracted parasitics of the routing stage, legalization of the changed cells only, and
+# incremental global routing of the nets whose pins changed or moved. Detailed routing
+# runs in a session of its own (flow/eco_route.tcl, driven by flow/eco.sh).
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/route_procs.tcl
 set build_dir $::env(BUILD_DIR)
@@ -169,10 +170,7 @@ foreach net [$block getNets] {
   if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_signature $net]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+  unroute $net
   incr rerouted
 }
 record "nets rerouted $rerouted"
@@ -180,14 +178,4 @@ tee -variable route_log [list global_route -end_incremental -verbose \
   -congestion_report_file $reports/eco_congestion.rpt]
 record "global route overflow after the ECO [total_overflow $route_log]"
 
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-record "detailed route violations [drc_count $reports/eco_drc.rpt]"
-tee -variable antenna_log [list check_antennas -report_file $reports/eco_antennas.txt]
-record "antenna net violations [antenna_count $antenna_log]"
-
-fill_rows
-global_connect
-write_db $build_dir/eco.odb
-
-# Timing with the new extraction
-extract_and_report eco $build_dir/eco.spef $reports/eco_timing.txt
+write_db $build_dir/eco_grt.odb

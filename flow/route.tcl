@@ -73,16 +73,8 @@ if {$antenna_nets > 0} {
 }
 write_db $build_dir/global_route.odb
 
-# Detailed route
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-record "detailed route violations [drc_count $reports/route_drc.rpt]"
-
-# Count antenna violations on the routed wires
-tee -variable antenna_log [list check_antennas -report_file $reports/route_antennas.txt]
-record "antenna net violations [antenna_count $antenna_log]"
-
-fill_rows
-global_connect
+# Detailed route, with the antenna violations on the routed wires counted
+detailed_route_and_fill route
 
 write_db $build_dir/route.odb
 

@@ -94,3 +94,25 @@ proc extract_and_report {stage spef report} {
   tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout}
   tee -file $report -append {report_design_area}
 }
+
+# Take a net's wires off; 1 if it had any
+proc unroute {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+# Detailed routing with its violations and the antenna check of the routed wires recorded,
+# then fill and supply connections
+proc detailed_route_and_fill {stage} {
+  set reports $::env(BUILD_DIR)/reports
+  detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+  record "detailed route violations [drc_count $reports/${stage}_drc.rpt]"
+  tee -variable antenna_log [list check_antennas -report_file $reports/${stage}_antennas.txt]
+  record "antenna net violations [antenna_count $antenna_log]"
+  fill_rows
+  global_connect
+}
