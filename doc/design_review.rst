@@ -322,17 +322,30 @@ specification and the power records. No flow was run for either reading.
        stage's setup repair had left at 33 loads by a clone, one over the
        limit of 32, and the buffer adds 40 ps. The routing stage now
        repairs slew, capacitance and fanout again after its setup and hold
-       repairs, before the wires are drawn.
+       repairs, before the wires are drawn. In R10 the ECO moved setup at
+       SS from -9.8 ps to -2.1 ps, and the final stage took 9 threshold
+       swaps (R6: 1,196) to +19.4 ps.
      - The flow's stage timing table and the closing run's ``slack``;
-       the count of the final stage's threshold swaps against R6's 1,196.
+       the count of the final stage's threshold swaps against R6's 1,196
+       (run R10: 9).
    * - R1-3
      - Detailed routing peaks at 41.2 GB and the ECO at 42.7 GB at six
        threads.
      - Moderate
      - Open. The router's log of R6 shows the growth inside the first
        iteration (5.2 GB after track assignment, 37.1 GB at its end, 40.2 GB
-       peak in the second), not in pin access or global routing.
-     - The ``.time`` records of the closing ``make signoff``.
+       peak in the second), not in pin access or global routing; R9's
+       shows most of it in the first fifth of that iteration (5.1 GB, then
+       14.5 GB at 10% and 24.8 GB at 20%). A routing stage on R9's tree
+       database with ``MALLOC_ARENA_MAX=2`` (two malloc arenas for all
+       threads) took 14 min 30 s for the pin access ahead of global
+       routing, which took 3 min 14 s in R9, and after its global route
+       stayed at 3.6 to 3.8 GB for 24 minutes without reaching the
+       router's iterations (R9: under four minutes); it was stopped. Fewer
+       arenas, whatever they do to the peak, cost more time than the stage
+       has. The cause is not found. R10's records: routing 40.7 GB, ECO
+       39.8 GB, every other stage under 5 GB.
+     - The ``.time`` records of the closing ``make signoff`` (run R10).
    * - R1-4
      - The README named margins of an outside document.
      - Minor

@@ -341,3 +341,13 @@ database.
      - 0
      - 52% at the tree
      - ``r9_gated_build.rst``
+   * - R10 closing build of release 1.1 (``make signoff``, clean checkout, empty build folder): SIGNOFF FAIL on ``clocks`` and ``rebuilt``
+     - ``033d4a1``
+     - GDS, views, sign-off run and project scripts
+     - +19.4
+     - 0
+     - FF +10.3, TT +22.1, SS +34.9
+     - 0
+     - 0
+     - 52.9% at the end
+     - ``r10_release_build.rst``

@@ -18,37 +18,54 @@ from the earlier run R5 (every stage report, the final netlist, the DEF and
 the views are the same files). The release run R7, `signoff run
 signoff/sce.toml --release` at `4ca85fb` on R6's build, gave SIGNOFF PASS
 with 30 checks passed, the lock and the record among them (frozen, antenna,
-levels and faults not applicable). Later commits change only the run
-records and documents (`runs/r6_release.rst`).
-`signoff/pending` is empty; what stays open is listed under What is open.
+levels and faults not applicable; `runs/r6_release.rst`). At `4ca85fb`
+`signoff/pending` was empty. The commits after it are release 1.1's work;
+what stays open is listed under What is open.
 
-**Release 1.1 (power recovery) is in progress and not signed off.** The RTL
-is reopened for clock gating (section RTL freeze), and power and drop are
-now judged in the encode window of the workload run (specification,
-Power). Run R9 built the gated RTL stage by stage (its ECO failed, so its
-final stage ran on the routed database) and measured it with the sign-off
-power, drop and timing checks:
+**Release 1.1 (power recovery) is not signed off.** The RTL is reopened
+for clock gating (section RTL freeze), and power and drop are judged in the
+encode window of the workload run (specification, Power). Run R10,
+`make signoff` from a clean checkout of commit `033d4a1` with an empty build
+folder, built the gated RTL to GDS and the views and gave **SIGNOFF FAIL**:
+27 checks passed, the power, drop, slack and goals checks among them, and
+two failed (`runs/r10_release_build.rst`):
 
-| Figure (TT, encode window unless noted) | Release 1.0, whole run (R6) | Release 1.0 (R8) | Release 1.1 build (R9) |
-|---|---|---|---|
-| `power_mw` | 106.75 | 97.09 | 85.01 (goal at most 87.4) |
-| Liberty part (less the 33 mW macro charge) | 73.75 | 64.09 | 52.01, 18.9% below R8 (target 15%) |
-| Clock, sequential, combinational, macro (Liberty) | 19.06, 19.66, 8.77, 26.26 | 15.98, 16.63, 9.58, 21.91 | 13.18, 13.77, 9.71, 15.35 |
-| Static drop, VDD and VSS | 2.153%, 1.41% | 1.513%, 1.419% | 1.445%, 1.402% (target 2.0%) |
-| Build phase, 1,000 to 46,500 ns | -- | 112.43 | 93.58 |
-| Setup at SS, hold at FF | +14.5, +8.1 ps | -- | +14.7, +1.8 ps (no ECO) |
-| Threshold swaps in the final stage | 1,196 | -- | 420 |
+- `clocks`: the port registers' clock skew at SS is 55.0 ps against 50
+  (ingest's input registers at 427.4 ps, the port registers' mean 372.4 ps;
+  49.9 ps at TT and 47.0 ps at FF), and four clock pins in lane 0 see a
+  93.2 ps slew at TT against 60 (a leaf buffer drives a register 60 um
+  away). Release 1.0 read 34.9 ps and 38.3 ps. R9 did not run this check.
+  Both rows are in `signoff/pending`.
+- `rebuilt`: the committed LEF and Liberty views were release 1.0's. The
+  views are now taken from R10 (its hand-off LEF moves the 32 scan ports
+  along the bottom edge; no other pin moves).
+
+Every project script passed on R10's netlist and database (chains, flush,
+MBIST, four-state, targets, clock, power breakdown, drop map).
+
+| Figure (TT, encode window unless noted) | Release 1.0, whole run (R6) | Release 1.0 (R8) | Release 1.1, stage by stage (R9) | Release 1.1, clean (R10) |
+|---|---|---|---|---|
+| `power_mw` | 106.75 | 97.09 | 85.01 | 85.01 (goal at most 87.4) |
+| Liberty part (less the 33 mW macro charge) | 73.75 | 64.09 | 52.01 | 52.01, 18.8% below R8 (target 15%) |
+| Clock, sequential, combinational, macro (Liberty) | 19.06, 19.66, 8.77, 26.26 | 15.98, 16.63, 9.58, 21.91 | 13.18, 13.77, 9.71, 15.35 | 13.18, 13.76, 9.72, 15.35 |
+| Static drop, VDD and VSS | 2.153%, 1.41% | 1.513%, 1.419% | 1.445%, 1.402% | 1.445%, 1.402% (target 2.0%) |
+| Build phase, 1,000 to 46,500 ns | -- | 112.43 | 93.58 | 93.59 |
+| Setup at SS, hold at FF (sign-off) | +14.5, +8.1 ps | -- | +14.7, +1.8 ps (no ECO) | +19.4, +10.3 ps (goals +10, +5) |
+| Port registers' clock skew at SS, clock slew at TT | 34.9, 38.3 ps | -- | not run | 55.0, 93.2 ps (limits 50, 60) |
+| Threshold swaps in the final stage | 1,196 | -- | 420 | 9 |
+| Routing, ECO: wall time and peak memory | 1 h 36 min 41.2 GB, 59 min 42.7 GB | -- | 1 h 28 min 40.9 GB, failed | 1 h 34 min 40.7 GB, 1 h 25 min 39.8 GB |
 
 `runs/signoff.csv` is still R6's record, taken over the whole workload
-run, so a release run at a later commit fails its record check on
-`power_mw` until release 1.1 is recorded by a clean `make signoff`. Release
-1.0 stays buildable from its commit.
+run; release 1.1 is to be recorded by the `make signoff` that passes.
+Release 1.0 stays buildable from its commit.
 
 ![Layout of sce after routing, run R3, which R6 rebuilt to the same DEF](runs/sce_route.png)
 
-## Targets
+## Targets of release 1.0
 
-Figures come from the runs in `runs/runs.rst`. R6 is `make signoff` on a
+This table gives release 1.0's figures; release 1.1's closing run R10 is
+at the top of this file and in `runs/r10_release_build.rst`. Figures come
+from the runs in `runs/runs.rst`. R6 is `make signoff` on a
 clean checkout of commit `4ca85fb` (`runs/r6_release.rst`); its figures
 are in `runs/signoff.csv` and equal those of R3 (the same build through the
 ECO, `runs/r3_clean_build.rst`) and R5. B6 and B7 are the bench, mutant and
@@ -147,40 +164,42 @@ the mutants and coverage of that RTL are in run B8
 
 ## What is open
 
-- Release 1.1 is not signed off. Its RTL, specification, bench runs (B8)
-  and flow changes are in. R9 measured the gated design in the encode
-  window (85.01 mW, 18.9% below release 1.0's Liberty part, 1.445% drop),
-  but R9 is not a clean build: its clock-tree and routing stages ran again
-  from saved databases, and its ECO failed. The closing `make signoff` from
-  a clean checkout, the record of `runs/signoff.csv`, the project's netlist
-  scripts on the gated design and the release run are still to come.
-- R9's ECO stopped in its detailed routing on two scan pins with no access
-  point (`DRT-1231`, `u_mbist.bist_pass[9]/SI` and
-  `u_packer.m_axis_tdata[84]/SE`), after repairing 644 cells. The cause is
-  not found; without the ECO, hold at FF is +1.8 ps, under the
-  specification's +5 ps margin.
-- The ECO's 39 ps setup loss of R6 came from a fanout buffer on a heap read
-  bit (design review R1-2). The routing stage now repairs fanout before the
-  wires are drawn; R9's routed database broke no fanout limit, and its final
-  stage needed 420 threshold swaps where R6 needed 1,196.
-- The detailed router's memory (41.2 GB in R6's routing, 42.7 GB in its
-  ECO; 40.9 GB and 42.4 GB in R9, at six threads) is not explained. It grows inside the first
-  iteration, after pin access and global routing (5.2 GB after track
-  assignment, 37.1 GB at the end of the first iteration). Whether freed
-  memory held in the threads' malloc arenas makes up the peak is untested;
-  a run with `MALLOC_ARENA_MAX=2` was left out of R9 for its time. The
-  ECO's detailed routing still sweeps the die.
-- Hold at FF is +8.1 ps in R6, from `scan_in[15]`, whose input delay is the
-  scan budget, and setup +14.5 ps at an output port: above the
-  specification's margins (+5 and +10 ps), not by much.
+- Release 1.1 is not signed off. R10, the clean `make signoff` at
+  `033d4a1`, failed `clocks` and `rebuilt` (see the top of this file). The
+  clock misses come from release 1.1's tree stage (`flow/cts.tcl`): the
+  ingest branch's gate leaves ingest's input registers 55 ps after the port
+  registers' mean at SS, and one lane-0 leaf buffer drives a register
+  60 um away (93.2 ps slew at TT). Neither is diagnosed further than that;
+  the tree is to be corrected and the design built and signed off again,
+  with the views taken from that build, `runs/signoff.csv` recorded by it
+  and the release run after it.
+- The ECO's detailed routing stops with `DRT-1231` (a pin without access
+  point) on two scan pins of cells that the ECO did not change,
+  `u_mbist.bist_pass[9]/SI` and `u_packer.m_axis_tdata[84]/SE`, in its
+  third iteration, in R9 and in R10 alike. The router's window then holds
+  the pin's wires but no access point of the pin inside it. `flow/eco.sh`
+  starts the routing again from the same database with those cells' nets
+  unrouted; R10's second attempt routed clean. The first attempt costs
+  about 40 minutes, and the stage allows four.
+- The detailed router's memory (40.7 GB in R10's routing, 39.8 GB in its
+  ECO, at six threads; R6: 41.2 and 42.7 GB) is not explained. It grows
+  inside the first iteration, most of it in the first fifth (design review
+  R1-3). Two malloc arenas (`MALLOC_ARENA_MAX=2`) made the stage several
+  times slower before it reached that iteration, and the trial was stopped.
+  The ECO's detailed routing still sweeps the die.
+- Hold at FF is +10.3 ps in R10, at the symbol store's write data, and
+  setup at SS +19.4 ps, from the builder's walk position into a sample
+  macro's gate enable: above the specification's margins (+5 and +10 ps),
+  not by much.
 - Gated macros take no clock edge without chip enable, so the fakeram
   model's unknown output on an idle edge no longer checks that read data is
   used only in the cycle after its read (design review G-3). With every
   macro gate bypassed, all twelve bench runs give the same outputs.
 - Each macro gate's enable is its chip enable, so the enable paths (the
   ring's arbitration, the builder's table writes) end at a gate whose clock
-  comes up to three tree levels ahead of its macro's. They met setup in
-  R9 (worst +9.9 ps at the tree), with little to spare.
+  comes up to three tree levels ahead of its macro's. R10's worst setup
+  path at SS ends at one (the builder's walk position into sample 1's gate
+  enable, +19.4 ps).
 - An empty first sample from random flop values is fixed by the same gate
   as S1-1 but is not covered by a bench run. The bench assumes two lanes in
   three places: at one lane every bench run passes but the rate, the sets
@@ -214,7 +233,7 @@ The tools are those of this machine: `signoff` (the project's sign-off),
 | Command | Does |
 |---|---|
 | `make test` | The test command: the model's self-test, the bench with its mutants and coverage, the flow through global placement with the scan chains, the floorplan and chain checks, and the early sign-off |
-| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco`, `final`, `gds` | Flow stages into `build/sce/`; a stage runs again only when its inputs' content changes. `eco` repairs slew, setup and hold on the routed database and routes the changed nets again |
+| `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco`, `final`, `gds` | Flow stages into `build/sce/`; a stage runs again only when its inputs' content changes. `eco` (`flow/eco.sh`) repairs slew, setup and hold on the routed database and routes the changed nets again, in a second session that starts again with the named cells' nets unrouted when the router stops on a pin without access point |
 | `make views` | Hand-off views of the final database into `build/sce/views/`: LEF abstract with the free M7 stripes, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode and the chain order |
 | `make signoff` | A clean build to GDS and the views, then `signoff run signoff/sce.toml` and the project's own scripts, the build-phase power among them |
 | `make bench-lanes` | The bench at one and three lanes (`LANES_LIST`), with vector sets made by the model for each count; not part of `make test` |
