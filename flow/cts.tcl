@@ -149,8 +149,18 @@ foreach entry $macro_gates {
     continue
   }
   set parent [[$leaf_buffer findITerm A] getNet]
-  $gate_clock connect $parent
-  lappend branch_gates $entry
+  # The gate hangs behind a feed buffer of its own beside the net's driver: hung on the net
+  # itself, its wire of up to 100 um to the macro row loaded the trunk, and in run R10 the
+  # ingest registers below that trunk came 58 ps later for it
+  set feed [odb::dbInst_create $block $buffer_master macro_feed_buffer_[incr index]]
+  set feed_net [odb::dbNet_create $block macro_feed_net_$index]
+  $feed_net setSigType CLOCK
+  [$feed findITerm A] connect $parent
+  [$feed findITerm Y] connect $feed_net
+  $gate_clock connect $feed_net
+  $feed setLocation {*}[[[$parent getFirstOutput] getInst] getLocation]
+  $feed setPlacementStatus PLACED
+  lappend branch_gates [concat $entry [list $feed]]
   puts [format "cts: %s gated from %s, whose leaf buffer lies %.1f um away" [[$pin getInst] getName] \
     [$parent getName] [expr {$nearest / double($dbu)}]]
 }
@@ -192,33 +202,40 @@ proc register_arrival {} {
   return [expr {$total / $count}]
 }
 
-# Move a branch gate up its tree, one buffer at a time, while its macro is clocked more than
-# root_window after the registers' mean
+# Move a branch gate's feed buffer up its tree, one buffer at a time and to the side of that
+# buffer, while its macro is clocked more than root_window after the registers' mean
 set root_window 20.0
 set target [register_arrival]
 foreach entry $branch_gates {
-  lassign $entry pin gate gate_clock root
+  lassign $entry pin gate gate_clock root feed
+  set feed_input [$feed findITerm A]
   set macro_name [[$pin getInst] getName]
-  for {set climbed 0} {$climbed < 3} {incr climbed} {
+  for {set climbed 0} {$climbed < 4} {incr climbed} {
     set arrival [get_property [get_pins "$macro_name/clk"] arrival_max_rise]
-    set source [$gate_clock getNet]
+    set source [$feed_input getNet]
     set driver [$source getFirstOutput]
     if {$arrival <= $target + $root_window || $driver eq "NULL" ||
         ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
       break
     }
-    $gate_clock disconnect
-    $gate_clock connect [[[$driver getInst] findITerm A] getNet]
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $feed_input disconnect
+    $feed_input connect $upper
+    if {[$upper getFirstOutput] ne "NULL"} {
+      $feed setLocation {*}[[[$upper getFirstOutput] getInst] getLocation]
+    }
     estimate_parasitics -placement
   }
   puts [format "cts: %s gated from %s, %d levels up, clocked at %.1f ps against the registers' %.1f ps" \
-    $macro_name [[$gate_clock getNet] getName] $climbed \
+    $macro_name [[$feed_input getNet] getName] $climbed \
     [get_property [get_pins "$macro_name/clk"] arrival_max_rise] $target]
 }
 
 # Hang each gate on the root (the heap and the symbol store) on the input net of the unit
 # gate nearest to it, and add tree buffers ahead of it until its macro is clocked within
-# root_window of the registers' mean, so that the macro keeps its planned arrival
+# root_window of the registers' mean, so that the macro keeps its planned arrival. The
+# buffers stand beside the driver of that net, so that the trunk carries no long wire to the
+# macro row (R10's buffers beside the gate made the packer's registers 19 ps later).
 foreach entry $root_gates {
   lassign $entry pin gate gate_clock root
   lassign [$gate getLocation] gate_x gate_y
@@ -244,6 +261,10 @@ foreach entry $root_gates {
     error "cts: no unit gate input net for [$gate getName]"
   }
   $gate_clock connect $trunk
+  lassign [list $gate_x $gate_y] buffer_x buffer_y
+  if {[$trunk getFirstOutput] ne "NULL"} {
+    lassign [[[$trunk getFirstOutput] getInst] getLocation] buffer_x buffer_y
+  }
   for {set added 0} {$added < 16} {incr added} {
     estimate_parasitics -placement
     set arrival [get_property [get_pins "[[$pin getInst] getName]/clk"] arrival_max_rise]
@@ -258,15 +279,163 @@ foreach entry $root_gates {
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     $gate_clock connect $net
-    $buffer setLocation $gate_x $gate_y
+    $buffer setLocation $buffer_x $buffer_y
     $buffer setPlacementStatus PLACED
   }
   puts [format "cts: %s gated from %s behind %d tree buffers, clocked at %.1f ps against the registers' %.1f ps" \
     [[$pin getInst] getName] [$trunk getName] $added $arrival $target]
 }
 
+# The clock gate that a clock net hangs below, or for an ungated net the clock port's net
+proc branch_gate {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Registers on paths from the input ports or to the output ports
+set port_registers [dict create]
+foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+                [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+puts "cts: [dict size $port_registers] registers on port paths"
+
+# Mean offset at SS of each unit gate's port registers from the mean of all registers, in ps,
+# with each register's latency midway between early and late as the sign-off's rule for port
+# registers takes it (the helper that the SDC sources for port budgets)
+proc port_register_offsets {} {
+  global port_registers
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set total 0.0
+  dict for {pin corners} $latencies {
+    set total [expr {$total + [dict get $corners SS]}]
+  }
+  set mean [expr {$total / [dict size $latencies]}]
+  set sums [dict create]
+  set counts [dict create]
+  dict for {pin corners} $latencies {
+    if {![dict exists $port_registers [get_full_name [$pin instance]]]} {
+      continue
+    }
+    set gate [branch_gate [[sta::sta_to_db_pin $pin] getNet]]
+    set offset [expr {1e12 * ([dict get $corners SS] - $mean)}]
+    dict set sums $gate [expr {[dict exists $sums $gate] ? [dict get $sums $gate] + $offset : $offset}]
+    dict incr counts $gate
+  }
+  return [dict map {gate sum} $sums {expr {$sum / [dict get $counts $gate]}}]
+}
+
+# Move a unit gate up the tree, one buffer at a time, while its port registers are clocked
+# more than port_window after the mean. The sign-off holds port registers within 5% of the
+# period (50 ps) of the mean at every corner. This stage's estimate runs above the extracted
+# figure: in run R10 ingest's stream registers read 71 ps on average here and 55 ps at most
+# after extraction. A move also takes the gate's own clock earlier, which shortens the path
+# from the stream port to the gate's enable (in a trial at a window of 25 ps, ingest's gate
+# moved for 26.9 ps and that path missed setup by 23.5 ps at SS), so the window is 35 ps.
+set port_window 35.0
+for {set climbed 0} {$climbed < 3} {incr climbed} {
+  set moved 0
+  dict for {gate_name offset} [port_register_offsets] {
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL" || $offset <= $port_window} {
+      continue
+    }
+    set gate_clock [$gate findITerm CLK]
+    set driver [[$gate_clock getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    $gate_clock disconnect
+    $gate_clock connect [[[$driver getInst] findITerm A] getNet]
+    puts [format "cts: %s, port registers %.1f ps after the mean, moved over %s" $gate_name $offset \
+      [[$driver getInst] getName]]
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+dict for {gate_name offset} [port_register_offsets] {
+  puts [format "cts: port registers below %s clocked %+.1f ps from the mean" $gate_name $offset]
+}
+
 # Legalize the tree buffers
 detailed_placement
+estimate_parasitics -placement
+
+# Give each register more than far_sink um from its leaf buffer to the nearest leaf buffer of
+# the same gate. In run R10 the tree builder left one lane register 61 um from its leaf,
+# whose edge there took 93 ps at TT against the 60 ps limit.
+set far_sink 40.0
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF|DLL|DHL)} [[[$iterm getInst] getMaster] getName]]} {
+      dict lappend leaves [branch_gate $output] $inst
+      break
+    }
+  }
+}
+set regathered 0
+dict for {gate_name gate_leaves} $leaves {
+  foreach leaf $gate_leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set output [[$leaf findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      set sink [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF|DLL|DHL)} [[$sink getMaster] getName]]} {
+        continue
+      }
+      lassign [$sink getLocation] x y
+      if {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu) <= $far_sink} {
+        continue
+      }
+      set nearest inf
+      set target NULL
+      foreach other $gate_leaves {
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other ne $leaf && $distance < $nearest} {
+          set nearest $distance
+          set target $other
+        }
+      }
+      if {$target eq "NULL" || $nearest / double($dbu) > $far_sink} {
+        puts [format "cts: %s lies %.1f um from its leaf %s and no leaf of its gate is nearer than %.1f um" \
+          [$sink getName] [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}] [$leaf getName] $far_sink]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$target findITerm Y] getNet]
+      puts [format "cts: %s moved from %s, %.1f um away, to %s, %.1f um away" [$sink getName] [$leaf getName] \
+        [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}] [$target getName] [expr {$nearest / double($dbu)}]]
+      incr regathered
+    }
+  }
+}
+puts "cts: $regathered registers moved to a nearer leaf"
 estimate_parasitics -placement
 # Even out the leaves, up to four rounds, with the tree's arrivals at placement:
 # - A leaf whose sinks are clocked more than trim_window before the mean of clk's sinks
