@@ -6,7 +6,8 @@
 # no point inside the router's window (R9's ECO stopped so on two scan pins after 40
 # minutes). flow/eco.sh then lists those pins in eco_access_pins.txt and runs this session
 # again from the same database, with every signal net of the listed pins' cells unrouted
-# so that they are routed afresh from the new access points.
+# so that they are routed afresh from the new access points. The list starts with the pins
+# of flow/eco_access_pins.txt, found by earlier runs.
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/route_procs.tcl
 set build_dir $::env(BUILD_DIR)
@@ -30,13 +31,19 @@ if {[file exists $pins_file]} {
   close $file
 }
 set unrouted 0
+set missing 0
 foreach pin $pins {
   # An instance name may hold a slash only escaped, so the pin's name follows the last one
   set slash [string last / $pin]
-  set inst_name [string range $pin 0 [expr {$slash - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$slash < 1 || $inst eq "NULL"} {
-    error "eco_route: no cell for pin '$pin' of $pins_file"
+  if {$slash < 1} {
+    error "eco_route: no cell name in pin '$pin' of $pins_file"
+  }
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    # A pin carried over from an earlier run (flow/eco_access_pins.txt) of another netlist
+    puts "eco_route: no cell for pin '$pin' of $pins_file, skipped"
+    incr missing
+    continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -46,7 +53,7 @@ foreach pin $pins {
     incr unrouted [unroute $net]
   }
 }
-record "pins without access point from earlier attempts [llength $pins], their cells' nets unrouted $unrouted"
+record "pins without access point from earlier attempts and runs [llength $pins], their cells' nets unrouted $unrouted, pins without a cell skipped $missing"
 
 detailed_route_and_fill eco
 write_db $build_dir/eco.odb

@@ -351,3 +351,13 @@ database.
      - 0
      - 52.9% at the end
      - ``r10_release_build.rst``
+   * - R11 corrected clock tree (``make gds views`` from R10's placement; the flow's own timing; sign-off run not finished at the record)
+     - ``c7732a8``
+     - GDS, views, project scripts
+     - +22.0
+     - 0
+     - FF +10.4, SS +37.5
+     - 0
+     - 0
+     - 52.8% at the end
+     - ``r11_tree_build.rst``

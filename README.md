@@ -43,6 +43,21 @@ two failed (`runs/r10_release_build.rst`):
 Every project script passed on R10's netlist and database (chains, flush,
 MBIST, four-state, targets, clock, power breakdown, drop map).
 
+The tree stage is corrected in `c7732a8` (`runs/r11_tree_build.rst`): the
+sample memories' gates had been hung on ingest's trunk with their wires to
+the macro row, which made every ingest register below that trunk 58 ps
+later, and the tree builder had left one lane register 61 um from its
+leaf. Run R11 built the corrected tree from R10's placement (whose inputs
+the change leaves as they were) to GDS and the views, which are now R11's.
+On R11's extracted database the project's own measurement, with the
+sign-off helper's midway latencies at SS, puts ingest's port registers at
+most 39.8 ps after the mean of all registers (R10: 55.0 ps in the sign-off
+run), and the largest register clock-pin slew at TT at 54.8 ps (R10: 93.2
+ps). After R11's ECO setup is +20.8 ps at SS and hold +10.4 ps at FF, and
+the final stage needed no threshold swap. The sign-off run on R11's build
+had not finished when this was written; release 1.1 waits for one clean
+`make signoff` at the current commit.
+
 | Figure (TT, encode window unless noted) | Release 1.0, whole run (R6) | Release 1.0 (R8) | Release 1.1, stage by stage (R9) | Release 1.1, clean (R10) |
 |---|---|---|---|---|
 | `power_mw` | 106.75 | 97.09 | 85.01 | 85.01 (goal at most 87.4) |
@@ -166,31 +181,42 @@ the mutants and coverage of that RTL are in run B8
 
 - Release 1.1 is not signed off. R10, the clean `make signoff` at
   `033d4a1`, failed `clocks` and `rebuilt` (see the top of this file). The
-  clock misses come from release 1.1's tree stage (`flow/cts.tcl`): the
-  ingest branch's gate leaves ingest's input registers 55 ps after the port
-  registers' mean at SS, and one lane-0 leaf buffer drives a register
-  60 um away (93.2 ps slew at TT). Neither is diagnosed further than that;
-  the tree is to be corrected and the design built and signed off again,
-  with the views taken from that build, `runs/signoff.csv` recorded by it
-  and the release run after it.
+  tree stage is corrected (`c7732a8`) and R11 built it with the views taken
+  from it, but the sign-off run on R11's build is not finished and the
+  closing clean `make signoff` is not run; `runs/signoff.csv` is still R6's
+  and the release run is to follow the closing run. The two clock rows stay
+  in `signoff/pending` until a sign-off run passes them.
+- In R11's tree the sample memories' and the heap's and symbol store's gates
+  take long wires from their feed buffers at the trunk to the macro row:
+  their clock pins see 103 to 165 ps of slew at TT (the sign-off's
+  clock-slew rule counts register clock pins only; the SDC's limit is
+  320 ps). Six cells on the ungated root lie 55 to 71 um from their leaf
+  buffers with no nearer leaf (largest register clock slew 54.8 ps at TT,
+  against 60).
 - The ECO's detailed routing stops with `DRT-1231` (a pin without access
-  point) on two scan pins of cells that the ECO did not change,
-  `u_mbist.bist_pass[9]/SI` and `u_packer.m_axis_tdata[84]/SE`, in its
-  third iteration, in R9 and in R10 alike. The router's window then holds
-  the pin's wires but no access point of the pin inside it. `flow/eco.sh`
-  starts the routing again from the same database with those cells' nets
-  unrouted; R10's second attempt routed clean. The first attempt costs
-  about 40 minutes, and the stage allows four.
+  point) on scan pins of cells that the ECO did not change, in its third
+  iteration: `u_mbist.bist_pass[9]/SI` and `u_packer.m_axis_tdata[84]/SE`
+  in R9 and R10, `u_builder.graded_tokens[2][0]/SE` and then
+  `u_builder.gather_symbol_first[39]/SE` in R11. The router's window then
+  holds the pin's wires but no access point of the pin inside it.
+  `flow/eco.sh` starts the routing again from the same database with those
+  cells' nets unrouted; R10's second and R11's third attempt routed clean.
+  Each failed attempt costs about 40 minutes, and the stage allows four.
+  The pins that R11 found are listed in `flow/eco_access_pins.txt`, so
+  that a build from the same inputs unroutes them from the first attempt;
+  that list was not yet run through a whole ECO (its pin loop was run on
+  R11's database: the same 10 nets unrouted, an unknown cell skipped). The
+  cause is not found.
 - The detailed router's memory (40.7 GB in R10's routing, 39.8 GB in its
   ECO, at six threads; R6: 41.2 and 42.7 GB) is not explained. It grows
   inside the first iteration, most of it in the first fifth (design review
   R1-3). Two malloc arenas (`MALLOC_ARENA_MAX=2`) made the stage several
   times slower before it reached that iteration, and the trial was stopped.
   The ECO's detailed routing still sweeps the die.
-- Hold at FF is +10.3 ps in R10, at the symbol store's write data, and
-  setup at SS +19.4 ps, from the builder's walk position into a sample
-  macro's gate enable: above the specification's margins (+5 and +10 ps),
-  not by much.
+- Hold at FF is +10.3 ps in R10 (+10.4 ps in R11's flow timing), at the
+  symbol store's write data, and setup at SS +19.4 ps in R10 (+22.0 ps in
+  R11's), from the builder's walk position into a sample macro's gate
+  enable: above the specification's margins (+5 and +10 ps), not by much.
 - Gated macros take no clock edge without chip enable, so the fakeram
   model's unknown output on an idle edge no longer checks that read data is
   used only in the cycle after its read (design review G-3). With every
