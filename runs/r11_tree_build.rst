@@ -92,8 +92,16 @@ took no cell (setup +22.0 ps at SS against its 15 ps target; R10: 9, R6:
 Clocks after extraction
 -----------------------
 
-Measured with the project's own scripts on R11's final database and SPEF;
-the sign-off run on this build had not finished when this was written.
+Measured with the project's own scripts on R11's final database and SPEF.
+A whole sign-off run on this build was stopped before ``clocks`` reported;
+``signoff run signoff/sce.toml --only clocks``, later and with the two clock
+rows out of ``signoff/pending``, passed 32 of 32 items in 36 min 20 s::
+
+    pass port_skew/func/SS/clk: 0.039834 ns (at most 0.05), u_ingest.entry_data[0][133]/CLK at 0.4214, mean 0.3816; 0 of 1155 port registers over
+    pass slew/func/TT: 54.791 ps (at most 60), scan_lockup_11_4/CLK; 0 of 17157 pins over
+
+The port skew reads 30.9 ps at TT and 26.0 ps at FF. The project's own
+figures below agree with the sign-off's to 0.1 ps.
 
 - Port registers at SS, each register midway between early and late
   latency, against the mean of all registers (381.6 ps): ingest's 537 port
