@@ -343,8 +343,14 @@ specification and the power records. No flow was run for either reading.
        stayed at 3.6 to 3.8 GB for 24 minutes without reaching the
        router's iterations (R9: under four minutes); it was stopped. Fewer
        arenas, whatever they do to the peak, cost more time than the stage
-       has. The cause is not found. R10's records: routing 40.7 GB, ECO
-       39.8 GB, every other stage under 5 GB.
+       has. Run D1 then routed R11's globally routed database for the
+       first tenth of the 0th iteration three ways: the router's memory
+       grew by 9.2 GB with glibc at six threads (R11), by 9.5 GB with
+       jemalloc at six and by 8.9 GB with glibc at three, so the growth is
+       the router's own data, neither the allocator's fragmentation nor
+       per-thread; jemalloc holds 3.5 GB less before the iterations start.
+       Which of the router's structures grows is not found. R10's records:
+       routing 40.7 GB, ECO 39.8 GB, every other stage under 5 GB.
      - The ``.time`` records of the closing ``make signoff`` (run R10).
    * - R1-4
      - The README named margins of an outside document.

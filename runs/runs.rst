@@ -361,3 +361,13 @@ database.
      - 0
      - 52.8% at the end
      - ``r11_tree_build.rst``
+   * - D1 router memory (detailed routing of R11's global routes, glibc or jemalloc, six or three threads; each stopped in the 0th iteration's first fifth)
+     - ``9bf3f03``
+     - detailed routing, 0th iteration
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``d1_router_memory.rst``

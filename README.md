@@ -211,7 +211,11 @@ the mutants and coverage of that RTL are in run B8
   ECO, at six threads; R6: 41.2 and 42.7 GB) is not explained. It grows
   inside the first iteration, most of it in the first fifth (design review
   R1-3). Two malloc arenas (`MALLOC_ARENA_MAX=2`) made the stage several
-  times slower before it reached that iteration, and the trial was stopped.
+  times slower before it reached that iteration, and the trial was stopped. Run D1
+  (`runs/d1_router_memory.rst`) found the same growth, about 9 GB in the
+  iteration's first tenth, with jemalloc in place of glibc's allocator and
+  at three threads in place of six: it is the router's own data, and which
+  structure holds it is not found.
   The ECO's detailed routing still sweeps the die.
 - Hold at FF is +10.3 ps in R10 (+10.4 ps in R11's flow timing), at the
   symbol store's write data, and setup at SS +19.4 ps in R10 (+22.0 ps in
