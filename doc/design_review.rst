@@ -327,7 +327,7 @@ specification and the power records. No flow was run for either reading.
        swaps (R6: 1,196) to +19.4 ps.
      - The flow's stage timing table and the closing run's ``slack``;
        the count of the final stage's threshold swaps against R6's 1,196
-       (run R10: 9).
+       (run R10: 9; run R12, the closing build: 0).
    * - R1-3
      - Detailed routing peaks at 41.2 GB and the ECO at 42.7 GB at six
        threads.
@@ -350,8 +350,10 @@ specification and the power records. No flow was run for either reading.
        the router's own data, neither the allocator's fragmentation nor
        per-thread; jemalloc holds 3.5 GB less before the iterations start.
        Which of the router's structures grows is not found. R10's records:
-       routing 40.7 GB, ECO 39.8 GB, every other stage under 5 GB.
-     - The ``.time`` records of the closing ``make signoff`` (run R10).
+       routing 40.7 GB, ECO 39.8 GB, every other stage under 5 GB; R12's:
+       40.6 and 39.5 GB.
+     - The ``.time`` records of the closing ``make signoff`` (runs R10
+       and R12).
    * - R1-4
      - The README named margins of an outside document.
      - Minor

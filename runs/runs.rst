@@ -371,3 +371,13 @@ database.
      - --
      - --
      - ``d1_router_memory.rst``
+   * - R12 closing build of release 1.1 (``make signoff``, clean checkout, empty build folder): SIGNOFF PASS, every project script passing
+     - ``1432cf3``
+     - GDS, views, sign-off run and project scripts
+     - +21.9
+     - 0
+     - FF +10.4, TT +22.2, SS +37.5
+     - 0
+     - 0
+     - 52.8% at the end
+     - ``r12_release_build.rst``

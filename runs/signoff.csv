@@ -11,16 +11,16 @@ sce,bench_code_bytes_short_strings,6000
 sce,bench_lookups_per_kcycle,1978
 sce,bench_lookups_per_kcycle_1k,1766
 sce,bench_lookups_per_kcycle_64,1967
-sce,cell_area_um2,15077.4
+sce,cell_area_um2,15155.7
 sce,core_area_um2,49726
 sce,die_area_um2,52488
-sce,excepted_endpoints,218
+sce,excepted_endpoints,200
 sce,exceptions,26
-sce,hold_slack_ns,0.008103
+sce,hold_slack_ns,0.010375
 sce,max_delays_ns,11
 sce,period_ns,1
-sce,power_mw,106.753
-sce,setup_slack_ns,0.014465
-sce,synth_cells,96300
-sce,timed_endpoints,159340
-sce,wire_length_um,770428
+sce,power_mw,84.99
+sce,setup_slack_ns,0.021903
+sce,synth_cells,95617
+sce,timed_endpoints,159346
+sce,wire_length_um,775777

@@ -22,67 +22,56 @@ levels and faults not applicable; `runs/r6_release.rst`). At `4ca85fb`
 `signoff/pending` was empty. The commits after it are release 1.1's work;
 what stays open is listed under What is open.
 
-**Release 1.1 (power recovery) is not signed off.** The RTL is reopened
-for clock gating (section RTL freeze), and power and drop are judged in the
-encode window of the workload run (specification, Power). Run R10,
-`make signoff` from a clean checkout of commit `033d4a1` with an empty build
-folder, built the gated RTL to GDS and the views and gave **SIGNOFF FAIL**:
-27 checks passed, the power, drop, slack and goals checks among them, and
-two failed (`runs/r10_release_build.rst`):
+**Release 1.1 (power recovery) is the commit that adds `runs/r12_release_build.rst`.** The RTL was
+reopened for clock gating (section RTL freeze), and power and drop are
+judged in the encode window of the workload run (specification, Power).
+Run R12, `make signoff` from a clean checkout of commit `1432cf3` with an
+empty build folder, built synthesis to GDS with the ECO and final stages
+and the views, and gave **SIGNOFF PASS** (28 checks passed; lock, frozen,
+antenna, levels, faults and record not applicable in its clone) with every
+project script passing (`runs/r12_release_build.rst`). The commits after
+`1432cf3` change only run records, `runs/signoff.csv` (written by R12's
+`--record`), the Liberty views (now R12's; R12's `rebuilt` check had passed
+R11's, equal LEF and Liberty figures within 1%) and documents.
+`signoff/pending` is empty. The release run, `signoff run
+signoff/sce.toml --release` at that commit on R12's build, had not ended
+when this was written.
 
-- `clocks`: the port registers' clock skew at SS is 55.0 ps against 50
-  (ingest's input registers at 427.4 ps, the port registers' mean 372.4 ps;
-  49.9 ps at TT and 47.0 ps at FF), and four clock pins in lane 0 see a
-  93.2 ps slew at TT against 60 (a leaf buffer drives a register 60 um
-  away). Release 1.0 read 34.9 ps and 38.3 ps. R9 did not run this check.
-  Both rows are in `signoff/pending`.
-- `rebuilt`: the committed LEF and Liberty views were release 1.0's. The
-  views are now taken from R10 (its hand-off LEF moves the 32 scan ports
-  along the bottom edge; no other pin moves).
-
-Every project script passed on R10's netlist and database (chains, flush,
-MBIST, four-state, targets, clock, power breakdown, drop map).
-
-The tree stage is corrected in `c7732a8` (`runs/r11_tree_build.rst`): the
+On the way, run R10 (`make signoff` at `033d4a1`) failed `clocks`: the
 sample memories' gates had been hung on ingest's trunk with their wires to
-the macro row, which made every ingest register below that trunk 58 ps
-later, and the tree builder had left one lane register 61 um from its
-leaf. Run R11 built the corrected tree from R10's placement (whose inputs
-the change leaves as they were) to GDS and the views, which are now R11's.
-On R11's extracted database the project's own measurement, with the
-sign-off helper's midway latencies at SS, puts ingest's port registers at
-most 39.8 ps after the mean of all registers (R10: 55.0 ps in the sign-off
-run), and the largest register clock-pin slew at TT at 54.8 ps (R10: 93.2
-ps). After R11's ECO setup is +20.8 ps at SS and hold +10.4 ps at FF, and
-the final stage needed no threshold swap. The sign-off run on R11's build
-had not finished when this was written; release 1.1 waits for one clean
-`make signoff` at the current commit.
+the macro row, which made ingest's port registers 55.0 ps late at SS
+against 50, and one lane register stood 60 um from its leaf (93.2 ps clock
+slew at TT against 60). The tree stage is corrected in `c7732a8`
+(`runs/r11_tree_build.rst`); R12 reads 39.8 ps and 54.8 ps.
 
-| Figure (TT, encode window unless noted) | Release 1.0, whole run (R6) | Release 1.0 (R8) | Release 1.1, stage by stage (R9) | Release 1.1, clean (R10) |
+| Figure (TT, encode window unless noted) | Release 1.0, whole run (R6) | Release 1.0 (R8) | Release 1.1, first clean build (R10) | Release 1.1 (R12) |
 |---|---|---|---|---|
-| `power_mw` | 106.75 | 97.09 | 85.01 | 85.01 (goal at most 87.4) |
-| Liberty part (less the 33 mW macro charge) | 73.75 | 64.09 | 52.01 | 52.01, 18.8% below R8 (target 15%) |
-| Clock, sequential, combinational, macro (Liberty) | 19.06, 19.66, 8.77, 26.26 | 15.98, 16.63, 9.58, 21.91 | 13.18, 13.77, 9.71, 15.35 | 13.18, 13.76, 9.72, 15.35 |
-| Static drop, VDD and VSS | 2.153%, 1.41% | 1.513%, 1.419% | 1.445%, 1.402% | 1.445%, 1.402% (target 2.0%) |
-| Build phase, 1,000 to 46,500 ns | -- | 112.43 | 93.58 | 93.59 |
-| Setup at SS, hold at FF (sign-off) | +14.5, +8.1 ps | -- | +14.7, +1.8 ps (no ECO) | +19.4, +10.3 ps (goals +10, +5) |
-| Port registers' clock skew at SS, clock slew at TT | 34.9, 38.3 ps | -- | not run | 55.0, 93.2 ps (limits 50, 60) |
-| Threshold swaps in the final stage | 1,196 | -- | 420 | 9 |
-| Routing, ECO: wall time and peak memory | 1 h 36 min 41.2 GB, 59 min 42.7 GB | -- | 1 h 28 min 40.9 GB, failed | 1 h 34 min 40.7 GB, 1 h 25 min 39.8 GB |
+| `power_mw` | 106.75 | 97.09 | 85.01 | 84.99 (goal at most 87.4) |
+| Liberty part (less the 33 mW macro charge) | 73.75 | 64.09 | 52.01 | 51.99, 18.9% below R8 (target 15%) |
+| Clock, sequential, combinational, macro (Liberty) | 19.06, 19.66, 8.77, 26.26 | 15.98, 16.63, 9.58, 21.91 | 13.18, 13.76, 9.72, 15.35 | 13.23, 13.76, 9.65, 15.35 |
+| Static drop, VDD and VSS | 2.153%, 1.41% | 1.513%, 1.419% | 1.445%, 1.402% | 1.423%, 1.473% (target 2.0%) |
+| Build phase, 1,000 to 46,500 ns | -- | 112.43 | 93.59 | 93.64 |
+| Setup at SS, hold at FF (sign-off) | +14.5, +8.1 ps | -- | +19.4, +10.3 ps | +21.9, +10.4 ps (goals +10, +5) |
+| Port registers' clock skew at SS, clock slew at TT | 34.9, 38.3 ps | -- | 55.0, 93.2 ps (failed) | 39.8, 54.8 ps (limits 50, 60) |
+| Threshold swaps in the final stage | 1,196 | -- | 9 | 0 |
+| Routing, ECO: wall time and peak memory | 1 h 36 min 41.2 GB, 59 min 42.7 GB | -- | 1 h 34 min 40.7 GB, 1 h 25 min 39.8 GB | 1 h 36 min 40.6 GB, 49 min 39.5 GB |
+| Sign-off verdict | PASS | -- | FAIL (clocks, rebuilt) | PASS |
 
-`runs/signoff.csv` is still R6's record, taken over the whole workload
-run; release 1.1 is to be recorded by the `make signoff` that passes.
+`runs/signoff.csv` is R12's record, taken in the encode window. R8 is
+release 1.0's database measured in that window (`runs/r8_encode_window.rst`).
 Release 1.0 stays buildable from its commit.
 
 ![Layout of sce after routing, run R3, which R6 rebuilt to the same DEF](runs/sce_route.png)
 
+![Static drop of each rail in the encode window, run R12](runs/r12_drop_map.png)
+
 ## Targets of release 1.0
 
-This table gives release 1.0's figures; release 1.1's closing run R10 is
-at the top of this file and in `runs/r10_release_build.rst`. Figures come
+This table gives release 1.0's figures; release 1.1's closing run R12 is
+at the top of this file and in `runs/r12_release_build.rst`. Figures come
 from the runs in `runs/runs.rst`. R6 is `make signoff` on a
 clean checkout of commit `4ca85fb` (`runs/r6_release.rst`); its figures
-are in `runs/signoff.csv` and equal those of R3 (the same build through the
+are in `runs/signoff.csv` as committed at `4ca85fb` and equal those of R3 (the same build through the
 ECO, `runs/r3_clean_build.rst`) and R5. B6 and B7 are the bench, mutant and
 coverage runs of the frozen RTL (its two-lane netlist is that of B6's
 commit). The SRAM views are typical-only fakeram models, so every timing and
@@ -179,13 +168,14 @@ the mutants and coverage of that RTL are in run B8
 
 ## What is open
 
-- Release 1.1 is not signed off. R10, the clean `make signoff` at
-  `033d4a1`, failed `clocks` and `rebuilt` (see the top of this file). The
-  tree stage is corrected (`c7732a8`) and R11 built it with the views taken
-  from it, but the sign-off run on R11's build is not finished and the
-  closing clean `make signoff` is not run; `runs/signoff.csv` is still R6's
-  and the release run is to follow the closing run. The two clock rows stay
-  in `signoff/pending` until a sign-off run passes them.
+- The detailed router does not repeat exactly at a fixed thread count:
+  R12's 0th iteration parted from R11's, on the same global routes, at four
+  fifths of the die (33,382 violations against 33,380), and its routed
+  database reads -16.8 ps setup at SS where R11's read -18.0 ps. After the
+  ECO both read +20.8 ps, and R12's Liberty views lie within 0.85% of
+  R11's. A rebuild of this release can therefore give views that differ
+  from the committed ones within the `rebuilt` check's 1%, not byte for
+  byte. R9 and R10 had repeated. The cause is not found.
 - In R11's tree the sample memories' and the heap's and symbol store's gates
   take long wires from their feed buffers at the trunk to the macro row:
   their clock pins see 103 to 165 ps of slew at TT (the sign-off's
@@ -204,23 +194,25 @@ the mutants and coverage of that RTL are in run B8
   Each failed attempt costs about 40 minutes, and the stage allows four.
   The pins that R11 found are listed in `flow/eco_access_pins.txt`, so
   that a build from the same inputs unroutes them from the first attempt;
-  that list was not yet run through a whole ECO (its pin loop was run on
-  R11's database: the same 10 nets unrouted, an unknown cell skipped). The
-  cause is not found.
-- The detailed router's memory (40.7 GB in R10's routing, 39.8 GB in its
-  ECO, at six threads; R6: 41.2 and 42.7 GB) is not explained. It grows
+  R12's ECO did so (10 nets) and routed clean in its first attempt
+  (49 min). A build whose routing parts from R12's may meet other pins.
+  The cause is not found.
+- The detailed router's memory (40.6 GB in R12's routing, 39.5 GB in its
+  ECO, at six threads; R6: 41.2 and 42.7 GB) is not explained, and the
+  target of a route and ECO in half the machine is missed. It grows
   inside the first iteration, most of it in the first fifth (design review
   R1-3). Two malloc arenas (`MALLOC_ARENA_MAX=2`) made the stage several
-  times slower before it reached that iteration, and the trial was stopped. Run D1
+  times slower before it reached that iteration, and the trial was stopped.
+  Run D1
   (`runs/d1_router_memory.rst`) found the same growth, about 9 GB in the
   iteration's first tenth, with jemalloc in place of glibc's allocator and
   at three threads in place of six: it is the router's own data, and which
   structure holds it is not found.
   The ECO's detailed routing still sweeps the die.
-- Hold at FF is +10.3 ps in R10 (+10.4 ps in R11's flow timing), at the
-  symbol store's write data, and setup at SS +19.4 ps in R10 (+22.0 ps in
-  R11's), from the builder's walk position into a sample macro's gate
-  enable: above the specification's margins (+5 and +10 ps), not by much.
+- Hold at FF is +10.4 ps in R12 (R10: +10.3 ps, at the symbol store's
+  write data), and setup at SS +21.9 ps (R10: +19.4 ps, from the builder's
+  walk position into a sample macro's gate enable): above the
+  specification's margins (+5 and +10 ps), not by much.
 - Gated macros take no clock edge without chip enable, so the fakeram
   model's unknown output on an idle edge no longer checks that read data is
   used only in the cycle after its read (design review G-3). With every
@@ -285,7 +277,8 @@ database, cover what the sign-off command does not measure:
 | `scripts/power_breakdown.tcl` | Power by component and by unit at TT in the sign-off run's encode window, each clock gate's open share and each macro's power; `make power-build` runs it on the build phase (1,000 to 46,500 ns) for information |
 | `scripts/drop_map.py` | Draws the sign-off run's static drop of each rail, labelled, with a colour bar in percent of VDD (`reports/drop_map.png`) |
 
-`views/` holds the LEF abstract and the three Liberty models of runs R4, R5 and R6 (the same files), which
+`views/` holds the LEF abstract and the three Liberty models that
+`make views` wrote in run R12 (the LEF is also R10's and R11's), which
 `make views` writes; the sign-off run's `rebuilt` check compares them with the
 ones it finds in the build folder.
 
