@@ -1,5 +1,5 @@
-R12: the closing build of release 1.1
-=====================================
+R12 and R13: the closing build of release 1.1, and the release run
+==================================================================
 
 R12 is ``make signoff`` in a fresh clone of commit ``1432cf3`` with an empty
 build folder, run once from start to end at the stages' pinned thread
@@ -114,3 +114,17 @@ netlist and database:
 - ``drop_map.py``: ``r12_drop_map.png``;
 - ``make power-build``: the build phase (1,000 to 46,500 ns) 93.64 mW
   (R10: 93.59, R8: 112.43).
+
+R13, the release run
+--------------------
+
+``signoff run signoff/sce.toml --release -j 6 --out ...`` in the main
+checkout at commit ``c2bf029``, with its ``build`` folder a link to R12's
+(54 min 53 s, 12.9 GB peak in one process), gave::
+
+  SIGNOFF PASS sce: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The lock check compared the project with the specification's locked limits
+and testbench (3 of 3 items passed); the record check compared the run's
+figures with ``runs/signoff.csv`` as R12 wrote it (27 of 27 within 2%);
+``rebuilt`` found the committed views equal to R12's (4 of 4).

@@ -381,3 +381,13 @@ database.
      - 0
      - 52.8% at the end
      - ``r12_release_build.rst``
+   * - R13 release run (``signoff run --release`` on R12's build): SIGNOFF PASS, 30 checks, the lock and the record among them
+     - ``c2bf029``
+     - sign-off run
+     - +21.9
+     - 0
+     - FF +10.4, TT +22.2, SS +37.5
+     - 0
+     - 0
+     - 52.8% at the end
+     - ``r12_release_build.rst``

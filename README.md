@@ -22,7 +22,7 @@ levels and faults not applicable; `runs/r6_release.rst`). At `4ca85fb`
 `signoff/pending` was empty. The commits after it are release 1.1's work;
 what stays open is listed under What is open.
 
-**Release 1.1 (power recovery) is the commit that adds `runs/r12_release_build.rst`.** The RTL was
+**Release 1.1 (power recovery) is commit `c2bf029`.** The RTL was
 reopened for clock gating (section RTL freeze), and power and drop are
 judged in the encode window of the workload run (specification, Power).
 Run R12, `make signoff` from a clean checkout of commit `1432cf3` with an
@@ -33,9 +33,11 @@ project script passing (`runs/r12_release_build.rst`). The commits after
 `1432cf3` change only run records, `runs/signoff.csv` (written by R12's
 `--record`), the Liberty views (now R12's; R12's `rebuilt` check had passed
 R11's, equal LEF and Liberty figures within 1%) and documents.
-`signoff/pending` is empty. The release run, `signoff run
-signoff/sce.toml --release` at that commit on R12's build, had not ended
-when this was written.
+`signoff/pending` is empty at `c2bf029`. The release run R13, `signoff run
+signoff/sce.toml --release` at `c2bf029` in the main checkout on R12's
+build, gave **SIGNOFF PASS** with 30 checks passed, the lock (3 of 3) and
+the record (27 of 27 figures within 2% of `runs/signoff.csv`) among them;
+frozen, antenna, levels and faults not applicable.
 
 On the way, run R10 (`make signoff` at `033d4a1`) failed `clocks`: the
 sample memories' gates had been hung on ingest's trunk with their wires to
