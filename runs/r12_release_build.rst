@@ -124,7 +124,9 @@ checkout at commit ``c2bf029``, with its ``build`` folder a link to R12's
 
   SIGNOFF PASS sce: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The lock check compared the project with the specification's locked limits
-and testbench (3 of 3 items passed); the record check compared the run's
+The lock check compared the project with the specification's locked
+files, the limits and the eleven testbench files (3 of 3 items passed: none
+of the 12 files missing or changed, no pending row off the locked list, the
+limits included); the record check compared the run's
 figures with ``runs/signoff.csv`` as R12 wrote it (27 of 27 within 2%);
 ``rebuilt`` found the committed views equal to R12's (4 of 4).
