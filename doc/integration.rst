@@ -40,7 +40,11 @@ File                                    Contents
                                         session a corner, without a driving cell
 ``sce.v``, ``sce_pg.v``                 Netlist without and with physical cells
 ``sce.spef``                            Parasitics, one RC set for every corner
-``sce_func.sdc`` and the other modes    Constraints as delivered
+``sce_func_1000.sdc``,                  Constraints as delivered: func and mbist at
+``sce_func_952.sdc``,                   1.0 GHz and in the 1.05 GHz grade, and the scan
+``sce_mbist_1000.sdc``,                 modes
+``sce_mbist_952.sdc``,
+``sce_shift.sdc``, ``sce_capture.sdc``
 ``sce_scan_chains.txt``                 Chain order, lockup latches and lengths
 ``sce.gds``                             Layout
 ======================================  ================================================
@@ -99,27 +103,32 @@ Reset order and minimum lengths:
 Port budgets
 ------------
 
-Budgets are external delays in ps against the 1,000 ps period of ``clk``
-(20,000 ps of ``tck``), from the functional constraints; the block meets
-the rest of the period inside. The minimum external delay is 0 on every
-port, so the block needs no hold time from the chip beyond its own.
+Budgets are external delays in ps against the period of the clock named in
+the table, from the constraints of each mode. ``clk`` has 1,000 ps in func
+and mbist (952 ps in the 1.05 GHz grade) and 10,000 ps in shift and capture,
+and ``tck`` has 20,000 ps in func and mbist and 10,000 ps in shift and
+capture. The block meets the rest of the period inside. The minimum
+external delay is 0 on every port, so the block needs no hold time from the
+chip beyond its own.
 
-==================================================  ======  =========  =============================
-Ports                                               Mode    External   Clock
-==================================================  ======  =========  =============================
-``s_axis_tdata``, ``_tkeep``, ``_tuser``,           func    400 in     ``clk``
+============================================  ==============  =========  ====================================
+Ports                                         Mode            External   Clock
+============================================  ==============  =========  ====================================
+``s_axis_tdata``, ``_tkeep``, ``_tuser``,     all             400 in     ``clk``
 ``_tlast``, ``_tvalid``
-``s_axis_tready``                                   func    400 out    ``clk``
-``m_axis_tdata``, ``_tkeep``, ``_tuser``,           func    500 out    ``clk``
+``s_axis_tready``                             all             400 out    ``clk``
+``m_axis_tdata``, ``_tkeep``, ``_tuser``,     all             500 out    ``clk``
 ``_tlast``, ``_tvalid``
-``m_axis_tready``                                   func    500 in     ``clk``
-``scan_in[i]``, ``scan_out[i]``                     func    450        ``clk`` (held by ``scan_en``)
-``tms``, ``tdi``, ``tdo``                           all     9,000      ``tck``
-``rst_n``, ``trst_n``                               all     0          recovery only, 1,000 ps max
-==================================================  ======  =========  =============================
-
-In shift and capture the period is 10 ns and the same budgets apply to a
-10 ns cycle (see the mode constraints delivered with the views).
+``m_axis_tready``                             all             500 in     ``clk``
+``scan_in[i]``, ``scan_out[i]``               func, mbist     450        ``clk`` (held by ``scan_en``)
+``scan_in[i]``, ``scan_out[i]``               shift, capture  4,500      ``clk``
+``tms``, ``tdi``, ``tdo``                     func, mbist     9,000      ``tck``
+``tms``, ``tdi``, ``tdo``                     shift, capture  4,500      ``tck``
+``rst_n``, ``trst_n``                         func, mbist     0          none, bounded by one ``clk`` period
+                                                                         (1,000 ps, 952 ps in the grade)
+``rst_n``                                     shift, capture  0          none, bounded by 10,000 ps
+                                                                         (``trst_n`` is held at 1)
+============================================  ==============  =========  ====================================
 
 Test
 ----

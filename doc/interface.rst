@@ -62,9 +62,10 @@ tuser  Packet       Contents
 Bytes are packed in order, byte ``i`` of a packet in beat ``i / 32`` at byte
 lane ``i % 32``. Every beat but the last has ``s_axis_tkeep`` all ones, and
 the last beat has the count of its bytes as contiguous ones from bit 0. A
-zero-length SAMPLE or STRING is one beat with ``s_axis_tkeep`` zero. Bytes
-whose ``s_axis_tkeep`` bit is clear are ignored, and the ``s_axis_tkeep`` of
-COLUMN and END beats is not read.
+zero-length SAMPLE or STRING is one beat with ``s_axis_tkeep`` zero. The
+last beat of a SAMPLE or STRING may have ``s_axis_tkeep`` zero; it then
+carries no byte. Bytes whose ``s_axis_tkeep`` bit is clear are ignored, and
+the ``s_axis_tkeep`` of COLUMN and END beats is not read.
 
 The SAMPLE packet holds strings, each behind a length header. You choose
 which strings of the column to send, typically its first ones. Fill the
@@ -91,13 +92,15 @@ column's error flag, which the next END record reports.
 * A packet of an unexpected type is accepted and discarded whole. That
   includes a second SAMPLE, an END before the SAMPLE, a COLUMN inside an
   open column, and any packet between an END and the next COLUMN. A
-  discarded STRING is not counted.
+  discarded STRING is not counted. Such a packet sets the error flag of the
+  next column.
 * Bytes of a SAMPLE or STRING beyond 8,192 are discarded; the string keeps
   its first 8,192 bytes and is counted.
 * A sample string whose header or bytes run past the end of the sample is
   cut at the end of the sample and built from as it is.
 * COLUMN or END packets of more than one beat have their later beats
-  discarded.
+  discarded. An END packet ends the column at its last beat, and that
+  column's END record reports the error.
 
 Ingest holds a two-beat input buffer, so ``s_axis_tready`` falls up to two
 beats after one of the following stalls begins, and is low while it lasts:
@@ -179,12 +182,18 @@ Throughput
 
 The sustained encode rate is one lookup per cycle for each lane, two at two
 lanes, while every context of the lane has work. A lookup consumes 1 to 8
-input bytes and emits one code or one escape pair. Each string goes to a
-free context, an idle one first, and the codes still leave in input order.
-Each context can hold 32 finished segments (up to 480 code bytes) ahead of
-the packer at one and two lanes, and 21 at three, so strings whose codes fit in that, about 240 bytes of
-incompressible data or 1 KB of text, run at nearly full rate. Beyond that,
-the contexts behind the oldest string fill their segments and wait, and the
+input bytes and emits one code or one escape pair. The ring also bounds the
+rate: a string of ``L`` bytes takes ``2 x ceil(L / 32)`` ring cycles, so
+strings whose lookups average close to 8 bytes run below one lookup a cycle
+for each lane. The sustained rate on text is at least 950 lookups per kcycle
+for each lane (1,900 at two lanes).
+
+Each string goes to a free context, an idle one first, and the codes still
+leave in input order. Each context can hold 32 finished segments (up to 480
+code bytes) ahead of the packer at one and two lanes, and 21 at three, so
+strings whose codes fit in that, about 240 bytes of incompressible data or
+1 KB of text, run at 85% or more of one lookup a cycle for each lane. Beyond
+that, the contexts behind the oldest string fill their segments and wait, and the
 rate approaches one lookup every four cycles for each string longer than 480
 code bytes. Short strings are limited by the reorder store, which is a
 single-port memory and takes one segment every two cycles (one write and one
@@ -260,11 +269,12 @@ Instruction  Code    Length    Register
 ===========  ======  ========  ====================================================
 IDCODE       0001    32        ``0x15CE0001`` (version 1, part 0x5CE0, bit 0 set)
 MBIST_CTRL   1000    2         MBIST control
-MBIST_STAT   1001    21        MBIST status (at 10 macros)
+MBIST_STAT   1001    1 + 2M    MBIST status of the M macros (21 bits at two lanes)
 BYPASS       1111    1         Bypass; any code not listed also selects it
 ===========  ======  ========  ====================================================
 
-After reset the instruction register holds IDCODE. Capture-IR loads
+The engine has ``M = 6 + 2 x LANES`` macros, ten at two lanes. After reset
+the instruction register holds IDCODE. Capture-IR loads
 ``0001``. Data registers shift least significant bit first.
 
 MBIST control, updated at Update-DR and read back at Capture-DR:
@@ -281,33 +291,32 @@ read the status. Clearing select releases the engine, which then clears its
 memories before it accepts a packet.
 
 MBIST status, loaded at Capture-DR once the synchronised done bit is set
-(before that, bits 20:1 read zero):
+(before that, bits 2M:1 read zero):
 
 =========  ======  ========================================================
 Bits       Name    Use
 =========  ======  ========================================================
 0          done    The run has finished
-10:1       pass    One bit a macro: the run finished without a mismatch
-20:11      fail    One bit a macro: a mismatch was seen
+M:1        pass    One bit a macro: the run finished without a mismatch
+2M:M+1     fail    One bit a macro: a mismatch was seen
 =========  ======  ========================================================
 
-The macros are numbered as follows.
+The macros are numbered as follows, where ``l`` is a lane from 0 to
+``LANES - 1``. At two lanes, 2 to 5 are the lanes' tables and 6 to 9 the rest.
 
-======  ==========================
-Index   Macro
-======  ==========================
-0       sample buffer 0
-1       sample buffer 1
-2       lane 0 hash table
-3       lane 0 first-byte table
-4       lane 1 hash table
-5       lane 1 first-byte table
-6       pair-count table
-7       heap memory
-8       single-count table
-9       symbol store
-======  ==========================
+=================  ==========================
+Index              Macro
+=================  ==========================
+0                  sample buffer 0
+1                  sample buffer 1
+2 + 2l             lane ``l`` hash table
+3 + 2l             lane ``l`` first-byte table
+2 + 2 x LANES      pair-count table
+3 + 2 x LANES      heap memory
+4 + 2 x LANES      single-count table
+5 + 2 x LANES      symbol store
+=================  ==========================
 
-The run takes 10 x 256 accesses on ``clk`` plus a few cycles, about 2,600
-cycles, or 2.6 us at 1.0 GHz. The MBIST run leaves the memories at zero;
+The run takes M x 256 accesses on ``clk`` plus a few cycles, about 2,600
+cycles at two lanes, or 2.6 us at 1.0 GHz. The MBIST run leaves the memories at zero;
 the engine clears them again after the select bit falls.
