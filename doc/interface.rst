@@ -186,10 +186,12 @@ the packer at one and two lanes, and 21 at three, so strings whose codes fit in 
 incompressible data or 1 KB of text, run at nearly full rate. Beyond that,
 the contexts behind the oldest string fill their segments and wait, and the
 rate approaches one lookup every four cycles for each string longer than 480
-code bytes. Short strings are limited by the reorder store, which is a
-single-port memory and takes one segment every two cycles (one write and one
-read), so a column of strings of one segment each runs at about one string
-every two cycles.
+code bytes. Short strings are limited by the reorder store, a single-port
+memory in which the packer reads a segment every other cycle and the lanes
+write in the cycles between. A column of strings of one segment each
+therefore runs at one string every two cycles once it is under way, at two
+and three lanes. At one lane, strings that need a lookup are held back
+further by the lane's single pipeline.
 
 A table build on a full 8,192-byte sample takes at most 80,000 cycles from
 the last SAMPLE beat to the first TABLE beat, whatever the strings in the

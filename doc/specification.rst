@@ -388,13 +388,15 @@ with a byte shifter, sends the last partial beat with ``m_axis_tlast``, and
 then the END record.
 
 The heap memory has one port, shared by the lanes' segment writes and the
-packer's reads, which alternate when both are waiting. The port is driven
-from registers, so a read's data reaches the shifter two cycles after the
-read is granted. The packer grants a read at most every other cycle, because
-the end flag of a read decides the next head context. A segment carries at
-most 16 bytes, so of two reads in a row at most one completes a beat. The
-packer therefore issues a read while its two-beat output queue is empty, or
-holds one beat with no read about to complete another.
+packer's reads. The port is driven from registers, so a read's data reaches
+the shifter two cycles after the read is granted. The packer grants a read
+at most every other cycle, because the end flag of a read decides the next
+head context. A read that may issue always takes the port, and a waiting
+write takes it in the other cycles, so the two alternate when both are
+waiting. A segment carries at most 16 bytes, so of two reads in a row at
+most one completes a beat. The packer therefore issues a read while its
+two-beat output queue is empty, or holds one beat with no read about to
+complete another.
 
 Floorplan
 ---------

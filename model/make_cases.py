@@ -563,6 +563,22 @@ def empty_after_moved():
     return beats, check
 
 
+def one_segment():
+    generator = random.Random(1017)
+
+    # Send strings of one segment each, so that the rate is the reorder store's
+    sample = model.pack_sample(text_strings(generator, 200, 1, 16), 2000)
+    short = [text(generator, generator.randint(0, 3)) for _ in range(2000)]
+    strings = [b""] * 3000 + short
+
+    def check(engine):
+        sizes = [len(model.segment_bytes(model.code_bytes(tokens))) for tokens in engine.columns[0].tokens]
+        require(max(sizes) <= model.SEGMENT_BYTES + 1, f"a string takes {max(sizes)} CODE bytes")
+        return f"{len(strings)} strings of one segment each, CODE record of {sum(sizes)} bytes"
+
+    return column_beats(0x1300, sample, strings), check
+
+
 SETS = (
     ("workload", workload),
     ("long64", long64),
@@ -583,6 +599,7 @@ SETS = (
     ("sample_headers", sample_headers),
     ("mixed_segments", mixed_segments),
     ("empty_after_moved", empty_after_moved),
+    ("one_segment", one_segment),
 )
 
 

@@ -183,7 +183,6 @@ module sce_packer #(
   logic             write_found;
   logic [LW-1:0]    write_lane;
   logic [LW-1:0]    lane_turn;
-  logic             read_turn;
   logic             grant_read;
   logic             grant_write;
   logic [CW-1:0]    write_context;
@@ -205,7 +204,9 @@ module sce_packer #(
     end
   end
 
-  assign grant_read = read_request && (!write_found || read_turn);
+  // Give the port to the read whenever it may issue. A read never follows a read, so a waiting
+  // write still gets every other cycle.
+  assign grant_read = read_request;
   assign grant_write = write_found && !grant_read;
   assign write_context = line_context[CW*write_lane +: CW];
   assign write_line = line_data[128*write_lane +: 128];
@@ -238,15 +239,11 @@ module sce_packer #(
     heap_wdata <= write_line;
   end
 
-  // Alternate the read with the writes, and the lanes among themselves
+  // Alternate the lanes
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_turn <= 1'b0;
       lane_turn <= '0;
     end else begin
-      if (read_request && write_found) begin
-        read_turn <= !grant_read;
-      end
       if (grant_write) begin
         lane_turn <= write_lane == LW'(LANES - 1) ? '0 : write_lane + LW'(1);
       end
