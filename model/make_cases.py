@@ -579,6 +579,56 @@ def one_segment():
     return column_beats(0x1300, sample, strings), check
 
 
+def empty_last(payload, user):
+    beats = model.stream_beats(payload, user)
+    last = beats[-1]
+    beats[-1] = model.Beat(last.data, last.keep, last.user, 0)
+    return beats + [model.Beat(0, 0, user, 1)]
+
+
+def empty_last_beat():
+    generator = random.Random(1018)
+    strings = text_strings(generator, 40, 8, 48)
+
+    # End a full SAMPLE with a beat that carries no byte
+    sample = model.pack_sample([text(generator, model.SAMPLE_LIMIT - 2)])
+    require(len(sample) == model.SAMPLE_LIMIT, "sample is not full")
+    beats = model.column_packet(0x1401)
+    beats += empty_last(sample, model.SAMPLE)
+    for string in strings[:8]:
+        beats += model.string_packet(string)
+    beats += model.end_packet()
+
+    # End a full STRING the same way, among others. The long strings repeat a phrase that the
+    # table covers with long symbols, to keep their lookups few.
+    phrase = text(generator, 64)
+    small_sample = model.pack_sample([phrase * 4] + strings, 700)
+    long_string = (phrase * 140)[:model.STRING_LIMIT]
+    require(len(long_string) == model.STRING_LIMIT, "long string is short")
+    beats += model.column_packet(0x1402)
+    beats += model.sample_packet(small_sample)
+    for string in strings[8:12]:
+        beats += model.string_packet(string)
+    beats += empty_last(long_string, model.STRING)
+    for string in strings[12:16]:
+        beats += model.string_packet(string)
+    beats += model.end_packet()
+
+    # Put one byte past the limit in the last beat of a STRING
+    over_string = (phrase * 140)[:model.STRING_LIMIT + 1]
+    beats += column_beats(0x1403, small_sample, strings[16:20] + [over_string] + strings[20:24])
+
+    def check(engine):
+        flags = [column.error for column in engine.columns]
+        require(flags == [0, 0, 1], f"error flags {flags}")
+        require(len(engine.columns[0].sample) == model.SAMPLE_LIMIT, "sample not kept whole")
+        require(engine.columns[1].strings[4] == long_string, "long string not kept whole")
+        require(engine.columns[2].strings[4] == over_string[:model.STRING_LIMIT], "string not cut to 8,192 bytes")
+        return f"error flags {flags}, one 8,192-byte SAMPLE and STRING each closed by an empty beat"
+
+    return beats, check
+
+
 SETS = (
     ("workload", workload),
     ("long64", long64),
@@ -600,6 +650,7 @@ SETS = (
     ("mixed_segments", mixed_segments),
     ("empty_after_moved", empty_after_moved),
     ("one_segment", one_segment),
+    ("empty_last_beat", empty_last_beat),
 )
 
 

@@ -273,7 +273,8 @@ module sce_ingest #(
             error_flag <= 1'b1;
           end
           MODE_SAMPLE, MODE_STRING: begin
-            if (!beat_kept) begin
+            // Flag only bytes past the ring, because an empty last beat may follow 8,192 bytes
+            if (!beat_kept && beat_bytes != 6'd0) begin
               error_flag <= 1'b1;
             end
             if (beat_mode == MODE_SAMPLE && head_last) begin
