@@ -2,6 +2,7 @@
 # Test vector sets
 
 import argparse
+import inspect
 import os
 import random
 import sys
@@ -563,6 +564,77 @@ def empty_after_moved():
     return beats, check
 
 
+def segment_bounds(lanes):
+    contexts = 4 * lanes
+    return [(k * model.SAMPLE_LIMIT // contexts, (k + 1) * model.SAMPLE_LIMIT // contexts) for k in range(contexts)]
+
+
+def header_runs(lanes):
+    generator = random.Random(1017)
+
+    # Start a run of empty strings after 1 + 8k string bytes in segment k, so that the runs of the
+    # segments fall at different token numbers, and fill each segment with one more string
+    bounds = segment_bounds(lanes)
+    sample = bytearray()
+    for k, (start, end) in enumerate(bounds):
+        first = model.header(1 + 8 * k) + random_bytes(generator, 1 + 8 * k)
+        last = 59 + 8 * (len(bounds) - 1 - k)
+        last_header = model.header(last)
+        runs = end - start - len(first) - len(last_header) - last
+        sample += first + b"\x00" * runs + last_header + random_bytes(generator, last)
+    sample = bytes(sample)
+    require(len(sample) == model.SAMPLE_LIMIT, f"sample of {len(sample)} bytes")
+    require(model.cuts(sample, lanes) == [(start, 0) for start, _ in bounds], "a cut is not on a header")
+    strings = [b"", b"run", random_bytes(generator, 40)]
+
+    def check(engine):
+        count = len(model.sample_strings(sample)[0])
+        return f"{count} sample strings, runs of empty strings at a different token number in each segment"
+
+    return column_beats(0x1300, sample, strings), check
+
+
+def empty_run():
+    generator = random.Random(1018)
+
+    # Fill the first 7,168 bytes with empty strings and the rest with one string
+    string = random_bytes(generator, 1022)
+    sample = b"\x00" * 7168 + model.header(len(string)) + string
+    require(len(sample) == model.SAMPLE_LIMIT, f"sample of {len(sample)} bytes")
+    strings = [string[:100], b"", string[500:520]]
+    return column_beats(0x1400, sample, strings), None
+
+
+def header_stagger(lanes):
+    generator = random.Random(1019)
+
+    # Give segment k a block of short strings at token numbers k h to (k + 1) h, so that one segment
+    # is always in its block: one-byte strings in even segments, and one-byte strings each after
+    # eight empty strings in odd ones. Random strings fill the rest.
+    bounds = segment_bounds(lanes)
+    block = (bounds[0][1] - 4) // (len(bounds) + 9)
+    sample = bytearray()
+    for k, (start, end) in enumerate(bounds):
+        part = bytearray()
+        if k > 0:
+            part += model.header(k * block) + random_bytes(generator, k * block)
+        for _ in range(block):
+            part += (b"" if k % 2 == 0 else b"\x00" * 8) + model.header(1) + random_bytes(generator, 1)
+        room = end - start - len(part)
+        last = room - len(model.header(room - 1))
+        part += model.header(last) + random_bytes(generator, last)
+        require(len(part) == end - start, f"segment {k} of {len(part)} bytes")
+        sample += part
+    sample = bytes(sample)
+    strings = [b"x", b"", random_bytes(generator, 30)]
+
+    def check(engine):
+        count = len(model.sample_strings(sample)[0])
+        return f"{count} sample strings, blocks of {block} short strings staggered over the segments"
+
+    return column_beats(0x1500, sample, strings), check
+
+
 SETS = (
     ("workload", workload),
     ("long64", long64),
@@ -583,6 +655,9 @@ SETS = (
     ("sample_headers", sample_headers),
     ("mixed_segments", mixed_segments),
     ("empty_after_moved", empty_after_moved),
+    ("header_runs", header_runs),
+    ("empty_run", empty_run),
+    ("header_stagger", header_stagger),
 )
 
 
@@ -595,7 +670,8 @@ def write_lines(path, header, lines):
 
 
 def write_set(directory, name, make, lanes):
-    beats, check = make()
+    # A set laid out by segments takes the lane count
+    beats, check = make(lanes) if inspect.signature(make).parameters else make()
     engine = model.Engine(lanes)
     engine.run(beats)
 

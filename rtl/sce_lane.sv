@@ -125,6 +125,7 @@ module sce_lane #(
   logic [1:0]   a_rows;
   logic [63:0]  a_window;
   logic [3:0]   a_limit;
+  logic [3:0]   a_span;
   logic         a_header;
 
   logic         b_valid;
@@ -132,6 +133,7 @@ module sce_lane #(
   logic [1:0]   b_rows;
   logic [63:0]  b_window;
   logic [3:0]   b_limit;
+  logic [3:0]   b_span;
   logic         b_header;
 
   logic         c_valid;
@@ -148,6 +150,7 @@ module sce_lane #(
   logic [13:0]  c_waiting_length;
   logic [3:0]   c_fill;
   logic         c_header;
+  logic         c_string_end;
   logic [13:0]  c_header_length;
   logic [13:0]  c_string_left;
   logic [12:0]  c_waiting_string_left;
@@ -163,6 +166,7 @@ module sce_lane #(
   logic [13:0]  d_next_left;
   logic [4:0]   d_next_offset;
   logic [3:0]   d_limit;
+  logic [3:0]   d_item_limit;
   logic [3:0]   d_fill;
   logic [3:0]   d_count;
   logic         d_full;
@@ -173,6 +177,7 @@ module sce_lane #(
   logic [2:0]   d_outputs;
   logic [1:0]   d_next_rows;
   logic         d_header;
+  logic         d_string_end;
   logic [13:0]  d_next_string_left;
   logic         d_next_header;
 
@@ -258,6 +263,7 @@ module sce_lane #(
     b_lookup <= a_issue_lookup;
     b_window <= a_window;
     b_limit <= a_limit;
+    b_span <= a_span;
     b_header <= a_header;
   end
 
@@ -285,48 +291,102 @@ module sce_lane #(
 
   assign b_long_hit = hash_rdata[91] && b_long_length <= b_limit && &(b_byte_equal | ~b_byte_covered);
 
+  // Read sample string headers: from byte 0 in a header slot, and after a token that ends its string
+  // where the window reaches past that end (the span). Both pass every empty string in reach and the
+  // header after them, so that headers seldom take a slot and hold back the counting order.
+  logic [3:0]  b_header_start;
+  logic [8:0]  b_empty_end;
+  logic [3:0]  b_header_at;
+  logic [7:0]  b_header_first;
+  logic [7:0]  b_header_second;
+  logic        b_header_long;
+  logic        b_header_fits;
+  logic [3:0]  b_header_advance;
+  logic [13:0] b_header_length;
+
+  assign b_header_start = b_header ? 4'd0 : b_limit;
+
+  // Mark each byte at which the run of empty strings may end
+  always_comb begin
+    for (int p = 0; p <= 8; p++) begin
+      b_empty_end[p] = 4'(p) == b_header_start;
+      if (p >= 1 && 4'(p) <= b_span && b_empty_end[p-1] && b_window[8*(p-1) +: 8] == 8'h00) begin
+        b_empty_end[p] = 1'b1;
+      end
+      if (p >= 2 && 4'(p) <= b_span && b_empty_end[p-2] && b_window[8*(p-2) +: 8] == 8'h80 &&
+          b_window[8*(p-1) +: 8] == 8'h00) begin
+        b_empty_end[p] = 1'b1;
+      end
+    end
+  end
+
+  // Take the header after the run
+  always_comb begin
+    b_header_at = 4'd0;
+    for (int p = 1; p <= 8; p++) begin
+      if (b_empty_end[p]) begin
+        b_header_at = 4'(p);
+      end
+    end
+  end
+
+  assign b_header_first = b_window[8*b_header_at[2:0] +: 8];
+  assign b_header_second = b_header_at[2:0] == 3'd7 ? 8'h00 : b_window[8*(b_header_at[2:0] + 3'd1) +: 8];
+  assign b_header_long = b_header_first[7] && b_header_at + 4'd2 <= b_span;
+
+  // A header cut by the span waits for the next slot; one at the front is always taken, cut or not
+  assign b_header_fits = b_header_at == 4'd0 || (b_header_at < b_span && (b_header_long || !b_header_first[7]));
+  assign b_header_advance = b_header_fits ? b_header_at + (b_header_long ? 4'd2 : 4'd1) : b_header_at;
+
+  // Saturate a length of 16,384 or more, which runs past any segment anyway
+  always_comb begin
+    if (!b_header_fits) begin
+      b_header_length = 14'd0;
+    end else if (!b_header_first[7]) begin
+      b_header_length = {7'd0, b_header_first[6:0]};
+    end else if (b_header_first[6]) begin
+      b_header_length = 14'h3FFF;
+    end else begin
+      b_header_length = {b_header_first[5:0], b_header_second};
+    end
+  end
+
   // Choose the token: long symbol, two-byte slot, one-byte code, then escape
   logic [3:0] b_advance;
   logic [8:0] b_token;
+  logic       b_fills_limit;
+  logic       b_string_end;
 
   always_comb begin
     if (b_long_hit) begin
       b_advance = b_long_length;
+      b_fills_limit = b_long_length == b_limit;
       b_token = {1'b0, hash_rdata[75:68]};
     end else if (b_pair_hit[0]) begin
       b_advance = 4'd2;
+      b_fills_limit = b_limit == 4'd2;
       b_token = {1'b0, b_pair_code[7:0]};
     end else if (b_pair_hit[1]) begin
       b_advance = 4'd2;
+      b_fills_limit = b_limit == 4'd2;
       b_token = {1'b0, b_pair_code[15:8]};
     end else if (b_pair_hit[2]) begin
       b_advance = 4'd2;
+      b_fills_limit = b_limit == 4'd2;
       b_token = {1'b0, b_pair_code[23:16]};
     end else if (first_rdata[8]) begin
       b_advance = 4'd1;
+      b_fills_limit = b_limit == 4'd1;
       b_token = {1'b0, first_rdata[7:0]};
     end else begin
       b_advance = 4'd1;
+      b_fills_limit = b_limit == 4'd1;
       b_token = {1'b1, b_window[7:0]};
     end
   end
 
-  // Read a sample string header instead of a table result in a header slot
-  logic [3:0]  b_header_size;
-  logic [13:0] b_header_length;
-
-  assign b_header_size = b_window[7] && b_limit >= 4'd2 ? 4'd2 : 4'd1;
-
-  // Saturate a length of 16,384 or more, which runs past any segment anyway
-  always_comb begin
-    if (!b_window[7]) begin
-      b_header_length = {7'd0, b_window[6:0]};
-    end else if (b_window[6]) begin
-      b_header_length = 14'h3FFF;
-    end else begin
-      b_header_length = {b_window[5:0], b_window[15:8]};
-    end
-  end
+  // Only a string's end leaves a span beyond the limit
+  assign b_string_end = !b_header && b_fills_limit && b_limit < b_span;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -337,9 +397,10 @@ module sce_lane #(
       c_rows <= b_rows;
     end
     c_lookup <= b_lookup;
-    c_advance <= b_header ? b_header_size : b_advance;
+    c_advance <= b_header || b_string_end ? b_header_advance : b_advance;
     c_token <= b_token;
     c_header <= b_header;
+    c_string_end <= b_string_end;
     c_header_length <= b_header_length;
   end
 
@@ -376,6 +437,7 @@ module sce_lane #(
   logic [3:0]  c_limit;
   logic        c_final;
   logic        c_header_turn;
+  logic        c_string_turn;
   logic [13:0] c_next_string_left;
   logic        c_next_header;
   logic [3:0]  c_string_limit;
@@ -417,11 +479,12 @@ module sce_lane #(
 
   // Count the string bytes left in build mode; none left makes the next turn a header slot
   assign c_header_turn = c_valid && c_lookup && c_header;
+  assign c_string_turn = c_valid && c_lookup && c_string_end;
 
   always_comb begin
     if (c_finish) begin
       c_next_string_left = {1'b0, c_waiting_string_left};
-    end else if (c_header_turn) begin
+    end else if (c_header_turn || c_string_turn) begin
       c_next_string_left = c_header_length;
     end else begin
       c_next_string_left = c_string_left - {10'd0, c_step};
@@ -490,6 +553,7 @@ module sce_lane #(
       d_push_first <= 1'b0;
       d_push_second <= 1'b0;
       d_header <= 1'b0;
+      d_string_end <= 1'b0;
     end else begin
       d_valid <= c_valid;
       d_promote <= c_promote;
@@ -498,6 +562,7 @@ module sce_lane #(
       d_push_first <= c_push_first;
       d_push_second <= c_push_second;
       d_header <= c_header_turn;
+      d_string_end <= c_string_turn;
     end
     d_next_string_left <= c_next_string_left;
     d_next_header <= c_next_header;
@@ -508,6 +573,7 @@ module sce_lane #(
     d_next_left <= c_next_left;
     d_next_offset <= c_index[4:0];
     d_limit <= c_limit;
+    d_item_limit <= c_item_limit;
     d_fill <= c_fill;
     d_count <= c_full ? 4'd15 : c_total[3:0];
     d_full <= c_full;
@@ -527,7 +593,7 @@ module sce_lane #(
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      d_window[8*i +: 8] = 4'(i) < d_limit ? d_shifted[8*i +: 8] : 8'd0;
+      d_window[8*i +: 8] = 4'(i) < d_item_limit ? d_shifted[8*i +: 8] : 8'd0;
     end
   end
 
@@ -538,6 +604,13 @@ module sce_lane #(
   assign d_window_end = {1'b0, d_index} + {3'b000, d_limit};
   assign d_ready = d_limit != 4'd0 && d_pops != 2'd2 && d_window_end <= 7'd64 &&
                    (d_index[5] || front_valid[d_context]) && (d_window_end <= 7'd32 || back_valid[d_context]);
+
+  // Let stage B read on to the item's end where the string ends first and those bytes have arrived
+  logic [6:0] d_tail_end;
+  logic       d_tail_ready;
+
+  assign d_tail_end = {1'b0, d_index} + {3'b000, d_item_limit};
+  assign d_tail_ready = d_tail_end <= 7'd32 || (back_valid[d_context] && d_tail_end <= 7'd64);
 
   // Fill segment rows in encode mode
   logic         d_escape;
@@ -610,6 +683,7 @@ module sce_lane #(
     end
     a_window <= d_window;
     a_limit <= d_limit;
+    a_span <= d_tail_ready ? d_item_limit : d_limit;
     a_header <= d_next_header;
   end
 
@@ -643,7 +717,7 @@ module sce_lane #(
     if (rst) begin
       string_first <= '0;
     end else if (d_valid && d_lookup) begin
-      string_first[d_context] <= d_header;
+      string_first[d_context] <= d_header || d_string_end;
     end
   end
 
