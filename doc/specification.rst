@@ -220,31 +220,57 @@ A round costs about 13,200 cycles in the worst case, and five rounds about
 full sample of text, of one 8,190-byte string, and of two 4,094-byte strings
 (each behind its two-byte header).
 
-Headers move the worst case only a little. With ``N`` strings in ``S``
-bytes, a round has at most ``S - N`` tokens and ``N`` header slots. The
-lanes give two slots a cycle and the builder counts one token a cycle, so a
-round costs about ``3,930 + max(S - N, S / 2)`` cycles plus spills, and the
-build about ``3N + 5 (3,930 + max(S - N, S / 2) + 1,000)``, the last term
-for spills. At two lanes this falls from about 66,000 for one string to about
-57,400 at ``N = S / 2`` (4,096 strings of one byte), and rises again to
-about 69,700 for 8,192 empty strings, where the walk takes 24,600 cycles.
-Empty strings have no tokens and so no spills, which leaves about 64,700.
-At one lane the lane gives one slot a cycle, a round costs about
-``3,930 + S`` whatever ``N`` is, and 8,192 empty strings become the worst
-case at about 85,200 cycles without spills by this estimate. The estimate
-reads high: at two lanes it gives 64,700 for 8,192 empty strings, where the
-bench measures 57,129, and at one lane the same set measured 69,372
-cycles before the walk took its latch cycle, which adds 8,192 to about
-77,600, and measures 77,564 with it (run B7). The bench also prints
-``build_cycles`` for 8,192 empty strings (57,129 cycles at two lanes), for
-4,096 strings ``ab`` and for a column of short strings.
+Headers take few slots of their own. A context reads the header after a
+string in the slot of the string's last token, and every slot that reads
+headers also passes the empty strings in its window (see Lane). A context
+spends a slot without a token only at the start of a segment, where a
+string's last token ends at the window's end or the next beat has not
+arrived, and for each further eight bytes of a run of empty strings. The
+builder takes tokens in counting order and a context holds four, so the
+contexts advance together, and one that spends slots without tokens holds
+back the others. Because such a slot passes header bytes that carry no
+token, a segment of ``S / C`` bytes never takes more than ``S / C`` slots,
+and the count phase stays near that of a sample of one string, about ``S``
+cycles, wherever the headers are. The walk adds three cycles a header.
+
+The longest build found puts empty strings in every segment but the last and
+one string of random bytes in the last, which one context encodes alone at
+one token every four cycles. With a round overhead of about 4,000 cycles,
+that is about ``3 S (C - 1) / C + 5 (4,000 + 4 S / C)`` cycles: about 62,000
+at two lanes and 56,000 at three. At one lane it is about 79,400, and the
+bench measures 83,870 for 6,144 empty strings and one 2,046-byte string,
+over the limit. The limit of 80,000 cycles therefore holds at two and
+three lanes, and not at one. Among others, the bench prints
+``build_cycles`` for these samples:
+
+==========================================  ========  ========  ========
+Sample (vector set)                         1 lane    2 lanes   3 lanes
+==========================================  ========  ========  ========
+One 8,190-byte string (one_string)          60,969    60,973    60,995
+Two 4,094-byte strings (two_strings)        60,992    61,016    61,014
+8,192 empty strings (empty_strings)         41,723    39,208    38,448
+Runs of empty strings (header_runs)         56,177    62,271    61,767
+7,168 empty strings, then one string of     65,669    63,155    56,177
+1,022 bytes (empty_run)
+Staggered short strings (header_stagger)    73,417    56,145    57,078
+==========================================  ========  ========  ========
+
+In header_runs segment ``k`` holds a string of ``1 + 8k`` bytes, a run of
+empty strings and a string that fills the segment, so each run starts at a
+different token number. In header_stagger segment ``k`` holds a block of
+one-byte strings at token numbers ``k h`` to ``(k + 1) h``, each behind
+eight empty strings in the odd segments. Samples of one-byte strings,
+two-byte strings or strings behind one to eight empty strings (one or two
+header bytes each), staggered in the same way, took at most 63,375 cycles
+at one lane, 59,314 at two and 59,772 at three.
 
 The cut records take ``C`` times 14 bits (one bit for a moved cut and 13
 for the string bytes left, at most 8,191), 112 flops at two lanes, and
 the walk itself about 90. Each context of a lane adds 27 bits of string
 bytes left (14 for the current item, 13 for the waiting one) and a
-first-of-string bit, each token slot one bit, and the pipeline about 60,
-so a lane grows by about 190 flops. No memory is added.
+first-of-string bit, each token slot one bit, and the pipeline about 75
+(the header reader's span and string end among them), so a lane grows by
+about 205 flops. No memory is added.
 
 Units
 -----
@@ -335,12 +361,19 @@ Window bytes past the end of the item are zero.
 
 In build mode each context also counts the bytes left of its current
 string, loaded from the cut record when it takes a segment. A lookup's
-bytes left are then the least of the item's and the string's. When no
-string bytes are left, the context's next turn is a header slot: stage B
-reads the header from the first two window bytes instead of a table
-result, advances by its size (at most the item's bytes left), loads the
-string length and emits no token. The next token carries a
-first-of-string flag, and the builder forms no pair with it.
+bytes left are then the least of the item's and the string's, and the
+window holds the item's bytes up to eight. When no string bytes are left,
+the context's next turn is a header slot: stage B reads headers from the
+window instead of a table result, and the slot emits no token. A lookup
+whose token ends its string reads the headers after it in the same turn,
+if the window holds them and their beat has arrived. Both pass every
+empty string (``0x00`` or ``0x80 0x00``) in the window and take the
+header after them if it lies wholly inside. The advance covers the token
+and the headers read, and the string length is loaded from the header
+taken, or is 0 where none was, which makes the next turn a header slot.
+A header that starts a slot is always taken, at most the item's bytes
+left. The next token carries a first-of-string flag, and the builder
+forms no pair with it.
 
 A context performs a lookup only when its window is complete (eight bytes,
 or all the bytes left) and it has room for its output: a free token slot

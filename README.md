@@ -50,8 +50,13 @@ and power figure that involves a macro is an estimate.
 | Register clock slew at TT; port registers from the mean, every corner | 60 ps; 50 ps (1.0 GHz), 47.6 ps (1.05 GHz) | 54.8 ps; 39.8 ps | 54.8 ps; 39.8 ps | 45.8 ps; 47.86 ps at SS | 45.8 ps; **47.86 ps at SS, over** (35.4 at TT, 28.6 at FF) |
 | SRAM and SRAM-gate clock pins at TT (own script) | at most 60 ps | 19.8 to 165.1 ps (four gates over) | the same | 8.5 to 21.7 ps (20 pins) | the same |
 | Outline | die 52,488 um2, utilization at most 53%, pins on their release 1.1 edges, M7 reservation unchanged | 52,488 um2, 52.8% | -- | 52,488 um2, **53.1%, over** (own script) | the same |
-| Throughput, build | at least 1,900 lookups per kcycle; at most 80,000 cycles | 1,978; 46,043 (61,016 worst) | the RTL is unchanged | 1,978; 46,043 (61,016 worst) | the same |
+| Throughput, build | at least 1,900 lookups per kcycle; at most 80,000 cycles | 1,978; 46,043 | the RTL is unchanged | 1,978; 46,043 | the same |
 | Sign-off verdict | SIGNOFF PASS | PASS (R12, R13) | FAIL: setup at SS | FAIL: `rebuilt` only (the views were R12's) | FAIL: `clocks` (port skew) and `rebuilt` |
+
+The lanes' header reading is newer than G3 and not yet in a layout. With it,
+the bench's builds take at most 63,155 cycles at two lanes (7,168 empty
+strings and one string of 1,022 bytes; specification, Cycle budget), and the
+workload's build 46,039.
 
 ## What is open
 
@@ -100,6 +105,10 @@ and power figure that involves a macro is an estimate.
 - Gated macros take no clock edge without chip enable, so the fakeram
   model's unknown output on an idle edge no longer checks that read data is
   used only in the cycle after its read (design review G-3).
+- At one lane a table build can take more than 80,000 cycles: 6,144 empty
+  strings and one string of 2,046 bytes take 83,870, as the header walk and
+  one context's tokens at one every four cycles add up (specification,
+  Cycle budget).
 - The bench assumes two lanes in three places (the rate, the sets that put
   a header on a two-lane cut, and the ten MBIST pass bits); at three lanes
   `one_string`, `long1k` and `ring_reuse` pass (run B7). Nothing checks
