@@ -252,14 +252,15 @@ Two 4,094-byte strings (two_strings)        60,992    61,016    61,014
 Runs of empty strings (header_runs)         56,177    62,271    61,767
 7,168 empty strings, then one string of     65,669    63,155    56,177
 1,022 bytes (empty_run)
-Staggered short strings (header_stagger)    73,417    56,145    57,078
+Staggered short strings (header_stagger)    71,607    54,705    55,946
 ==========================================  ========  ========  ========
 
 In header_runs segment ``k`` holds a string of ``1 + 8k`` bytes, a run of
 empty strings and a string that fills the segment, so each run starts at a
 different token number. In header_stagger segment ``k`` holds a block of
 one-byte strings at token numbers ``k h`` to ``(k + 1) h``, each behind
-eight empty strings in the odd segments. Samples of one-byte strings,
+eight bytes of empty strings (one-byte and two-byte headers in turn) in the
+odd segments. Samples of one-byte strings,
 two-byte strings or strings behind one to eight empty strings (one or two
 header bytes each), staggered in the same way, took at most 63,375 cycles
 at one lane, 59,314 at two and 59,772 at three.

@@ -605,12 +605,16 @@ def empty_run():
     return column_beats(0x1400, sample, strings), None
 
 
+EMPTY_RUNS = (b"", b"\x00" * 8, b"", b"\x80\x00" * 4)
+
+
 def header_stagger(lanes):
     generator = random.Random(1019)
 
     # Give segment k a block of short strings at token numbers k h to (k + 1) h, so that one segment
-    # is always in its block: one-byte strings in even segments, and one-byte strings each after
-    # eight empty strings in odd ones. Random strings fill the rest.
+    # is always in its block: one-byte strings in even segments, and in odd ones one-byte strings
+    # each after eight bytes of empty strings, with one-byte and two-byte headers in turn. Random
+    # strings fill the rest.
     bounds = segment_bounds(lanes)
     block = (bounds[0][1] - 4) // (len(bounds) + 9)
     sample = bytearray()
@@ -619,7 +623,7 @@ def header_stagger(lanes):
         if k > 0:
             part += model.header(k * block) + random_bytes(generator, k * block)
         for _ in range(block):
-            part += (b"" if k % 2 == 0 else b"\x00" * 8) + model.header(1) + random_bytes(generator, 1)
+            part += EMPTY_RUNS[k % 4] + model.header(1) + random_bytes(generator, 1)
         room = end - start - len(part)
         last = room - len(model.header(room - 1))
         part += model.header(last) + random_bytes(generator, last)
