@@ -594,15 +594,42 @@ def header_runs(lanes):
     return column_beats(0x1300, sample, strings), check
 
 
-def empty_run():
+def empty_run(lanes):
     generator = random.Random(1018)
 
-    # Fill the first 7,168 bytes with empty strings and the rest with one string
-    string = random_bytes(generator, 1022)
-    sample = b"\x00" * 7168 + model.header(len(string)) + string
+    # Fill every segment but the last with empty strings and the last with one string, which one
+    # context then encodes alone
+    last_start = segment_bounds(lanes)[-1][0]
+    string = random_bytes(generator, model.SAMPLE_LIMIT - last_start - 2)
+    sample = b"\x00" * last_start + model.header(len(string)) + string
     require(len(sample) == model.SAMPLE_LIMIT, f"sample of {len(sample)} bytes")
     strings = [string[:100], b"", string[500:520]]
-    return column_beats(0x1400, sample, strings), None
+
+    def check(engine):
+        return f"{last_start} empty strings, then one string of {len(string)} bytes"
+
+    return column_beats(0x1400, sample, strings), check
+
+
+def empty_straddle(lanes):
+    generator = random.Random(1020)
+
+    # Repeat six one-byte and one two-byte empty header from byte 1, so that every two-byte header
+    # crosses an eight-byte boundary and every fourth a ring beat, then fill the last segment with
+    # one string
+    last_start = segment_bounds(lanes)[-1][0]
+    units = (last_start - 1) // 8
+    front = b"\x00" + (b"\x00" * 6 + b"\x80\x00") * units
+    front += b"\x00" * (last_start - len(front))
+    string = random_bytes(generator, model.SAMPLE_LIMIT - last_start - 2)
+    sample = front + model.header(len(string)) + string
+    require(len(sample) == model.SAMPLE_LIMIT, f"sample of {len(sample)} bytes")
+    strings = [string[:50], b"", string[200:230]]
+
+    def check(engine):
+        return f"{units} two-byte and {last_start - 2 * units} one-byte empty strings, then one string"
+
+    return column_beats(0x1600, sample, strings), check
 
 
 EMPTY_RUNS = (b"", b"\x00" * 8, b"", b"\x80\x00" * 4)
@@ -662,6 +689,7 @@ SETS = (
     ("header_runs", header_runs),
     ("empty_run", empty_run),
     ("header_stagger", header_stagger),
+    ("empty_straddle", empty_straddle),
 )
 
 

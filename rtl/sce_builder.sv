@@ -391,7 +391,9 @@ module sce_builder #(
   // header bytes from the beat that the step read, a header cycle, which decodes them, and a step
   // cycle, which records the cuts inside the string one a cycle and then reads the beat of the next
   // header. A two-byte header across a beat reads one more beat and latches its low byte. The latch
-  // keeps the ring read out of the header decode, which did not fit in a cycle at SS.
+  // keeps the ring read out of the header decode, which did not fit in a cycle at SS. A header cycle
+  // that finds an empty string passes every empty string up to the end of its aligned eight bytes
+  // at once, as one item without a cut inside.
   typedef enum logic [2:0] {
     WALK_STEP,
     WALK_LATCH,
@@ -420,6 +422,16 @@ module sce_builder #(
   logic [15:0]      walk_data_start;
   logic [15:0]      walk_data_end;
   logic             walk_header_done;
+  logic [63:0]      walk_group;
+  logic [7:0]       walk_group_zero;
+  logic [6:0]       walk_group_high;
+  logic             walk_cut_in_group;
+  logic [7:0]       walk_zero;
+  logic [6:0]       walk_high;
+  logic [8:0]       walk_empty_end;
+  logic [3:0]       walk_run_end;
+  logic             walk_run;
+  logic [13:0]      walk_run_next;
   logic [CW-1:0]    cut_moved_index;
   logic [CONTEXTS-1:0] cut_moved;
   logic [12:0]      cut_remain [CONTEXTS];
@@ -453,6 +465,33 @@ module sce_builder #(
   assign walk_data_end = walk_data_start + {1'b0, walk_length};
   assign walk_header_done = state == STATE_WALK &&
                             (walk_phase == WALK_LOW || (walk_phase == WALK_HEADER && !walk_split));
+
+  // Mark each byte of the group at which a run of empty strings may end
+  always_comb begin
+    for (int p = 0; p <= 8; p++) begin
+      walk_empty_end[p] = 3'(p) == walk_position[2:0] && p < 8;
+      if (p >= 1 && walk_empty_end[p-1] && walk_zero[p-1]) begin
+        walk_empty_end[p] = 1'b1;
+      end
+      if (p >= 2 && walk_empty_end[p-2] && walk_high[p-2] && walk_zero[p-1]) begin
+        walk_empty_end[p] = 1'b1;
+      end
+    end
+  end
+
+  // Take the end of the run
+  always_comb begin
+    walk_run_end = 4'd0;
+    for (int p = 1; p <= 8; p++) begin
+      if (walk_empty_end[p]) begin
+        walk_run_end = 4'(p);
+      end
+    end
+  end
+
+  assign walk_run = walk_phase == WALK_HEADER && walk_run_end > {1'b0, walk_position[2:0]};
+  assign walk_run_next = walk_run_end[3] ? {walk_position[13:3] + 11'd1, 3'd0} :
+                                           {walk_position[13:3], walk_run_end[2:0]};
 
   always_ff @(posedge clk) begin
     if (state != STATE_WALK) begin
@@ -488,18 +527,37 @@ module sce_builder #(
           walk_phase <= WALK_STEP;
         end
       endcase
-      if (walk_header_done) begin
+      if (walk_run) begin
+        walk_start <= walk_run_next;
+        walk_end <= walk_run_next;
+      end else if (walk_header_done) begin
         walk_start <= walk_data_start > {2'b00, sample_size} ? sample_size : walk_data_start[13:0];
         walk_end <= walk_data_end > {2'b00, sample_size} ? sample_size : walk_data_end[13:0];
       end
     end
   end
 
+  // Find the empty headers in the header's aligned eight bytes. The next cut bounds a run, so that
+  // no cut falls inside one, and after the last cut it equals the sample size, which then bounds it.
+  assign walk_group = ring_read_data[64*walk_position[4:3] +: 64];
+  assign walk_cut_in_group = walk_cut[13:3] == walk_position[13:3];
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      walk_group_zero[p] = walk_group[8*p +: 8] == 8'h00 && (!walk_cut_in_group || 3'(p) < walk_cut[2:0]);
+    end
+    for (int p = 0; p < 7; p++) begin
+      walk_group_high[p] = walk_group[8*p +: 8] == 8'h80;
+    end
+  end
+
   // Latch the header bytes from the ring beat read the cycle before
   always_ff @(posedge clk) begin
     if (walk_phase == WALK_LATCH) begin
-      walk_byte <= ring_read_data[8*walk_position[4:0] +: 8];
+      walk_byte <= walk_group[8*walk_position[2:0] +: 8];
       walk_next_byte <= walk_last_byte ? 8'd0 : ring_read_data[8*walk_next_index +: 8];
+      walk_zero <= walk_group_zero;
+      walk_high <= walk_group_high;
     end
     if (walk_phase == WALK_LATCH_LOW) begin
       walk_next_byte <= ring_read_data[7:0];
