@@ -666,6 +666,28 @@ def header_stagger(lanes):
     return column_beats(0x1500, sample, strings), check
 
 
+def walk_worst(lanes):
+    generator = random.Random(1021)
+
+    # Put one string in the last segment, empty strings in the one before, and empty strings each
+    # followed by a one-byte string in the rest, which take the walk two cycles a byte
+    bounds = segment_bounds(lanes)
+    front = bytearray()
+    while len(front) + 3 <= bounds[-2][0]:
+        front += b"\x00" + model.header(1) + random_bytes(generator, 1)
+    front += b"\x00" * (bounds[-1][0] - len(front))
+    string = random_bytes(generator, model.SAMPLE_LIMIT - len(front) - 2)
+    sample = bytes(front) + model.header(len(string)) + string
+    require(len(sample) == model.SAMPLE_LIMIT, f"sample of {len(sample)} bytes")
+    strings = [string[:60], b"", b"\x00\x01"]
+
+    def check(engine):
+        count = len(model.sample_strings(sample)[0])
+        return f"{count} sample strings, the last of {len(string)} bytes"
+
+    return column_beats(0x1700, sample, strings), check
+
+
 SETS = (
     ("workload", workload),
     ("long64", long64),
@@ -690,6 +712,7 @@ SETS = (
     ("empty_run", empty_run),
     ("header_stagger", header_stagger),
     ("empty_straddle", empty_straddle),
+    ("walk_worst", walk_worst),
 )
 
 
