@@ -192,8 +192,8 @@ read), so a column of strings of one segment each runs at about one string
 every two cycles.
 
 A table build on a full 8,192-byte sample takes at most 80,000 cycles from
-the last SAMPLE beat to the first TABLE beat at two or three lanes, whatever
-the strings in the sample.
+the last SAMPLE beat to the first TABLE beat, whatever the strings in the
+sample.
 
 Ordering and shared resources
 -----------------------------

@@ -194,8 +194,9 @@ literal.
 Phase                      Work                                                        Cycles
 =========================  ==========================================================  =========
 invalidate (build start)   Every lane table entry, all lanes at once                   256
-walk (build start)         Three a header, two more for a two-byte header across a     1 to
-                           ring beat, one a cut                                        24,600
+walk (build start)         Three a header, or three for the empty strings from one     1 to
+                           header to the end of its aligned eight bytes, two more      16,400
+                           for a two-byte header across a ring beat, one a cut
 count                      One token a cycle: single counts, and one pair bank a pair  8,200
 spills                     A carry out of a low count flop takes one cycle             up to 1,000
 merge                      Two reads and one write a set; the lane tables are          1,034
@@ -231,16 +232,30 @@ contexts advance together, and one that spends slots without tokens holds
 back the others. Because such a slot passes header bytes that carry no
 token, a segment of ``S / C`` bytes never takes more than ``S / C`` slots,
 and the count phase stays near that of a sample of one string, about ``S``
-cycles, wherever the headers are. The walk adds three cycles a header.
+cycles, wherever the headers are.
 
-The longest build found puts empty strings in every segment but the last and
-one string of random bytes in the last, which one context encodes alone at
-one token every four cycles. With a round overhead of about 4,000 cycles,
-that is about ``3 S (C - 1) / C + 5 (4,000 + 4 S / C)`` cycles: about 62,000
-at two lanes and 56,000 at three. At one lane it is about 79,400, and the
-bench measures 83,870 for 6,144 empty strings and one 2,046-byte string,
-over the limit. The limit of 80,000 cycles therefore holds at two and
-three lanes, and not at one. Among others, the bench prints
+In the walk, a header that is an empty string takes the empty strings after
+it along, up to the end of its aligned eight bytes or the next cut, so that
+no cut falls inside them. The walk is
+therefore longest, at about two cycles a byte, where each empty string is
+followed by a one-byte string, and a full sample of empty strings takes
+about ``3 S / 8`` cycles (3,089 at two lanes).
+
+A build costs about ``W + 5 (4,000 + K)`` cycles, where ``W`` is the walk
+and ``K`` the count phase. ``K`` is at least the number of tokens, and at
+least ``4 S / C`` where one context encodes a long string in its segment
+alone at one token every four cycles. A context whose segment holds only
+empty strings adds four cycles for each eight bytes, because it spends
+those slots without tokens and holds back the counting order. At one lane
+the longest build found combines all three: one string in the last
+segment, empty strings in the third, and empty strings each followed by a
+one-byte string in the first two. Its walk takes 8,969 cycles and each
+count phase 9,209, about 75,000 by the estimate, and the bench measures
+74,951 (walk_worst). At two and three lanes the builder's one token a cycle bounds the
+count phase instead. The longest builds found there take 61,610 cycles at
+two lanes (empty strings each followed by a one-byte string in every
+segment but the last) and 61,014 at three (two_strings), so the limit of
+80,000 cycles holds at every lane count. Among others, the bench prints
 ``build_cycles`` for these samples:
 
 ==========================================  ========  ========  ========
@@ -248,11 +263,17 @@ Sample (vector set)                         1 lane    2 lanes   3 lanes
 ==========================================  ========  ========  ========
 One 8,190-byte string (one_string)          60,969    60,973    60,995
 Two 4,094-byte strings (two_strings)        60,992    61,016    61,014
-8,192 empty strings (empty_strings)         41,723    39,208    38,448
-Runs of empty strings (header_runs)         56,177    62,271    61,767
-7,168 empty strings, then one string of     65,669    63,155    56,177
-1,022 bytes (empty_run)
-Staggered short strings (header_stagger)    71,607    54,705    55,946
+8,192 empty strings (empty_strings)         20,231    17,728    17,004
+Runs of empty strings (header_runs)         35,585    43,263    45,031
+Empty strings in every segment but the      68,001    44,354    35,733
+last, then one string (empty_run)
+Staggered short strings (header_stagger)    68,077    51,686    53,702
+Empty strings with a two-byte header        70,757    47,951    38,941
+across each eight bytes, then one string
+(empty_straddle)
+Empty strings each followed by a one-byte   74,951    60,769    57,211
+string, then empty strings, then one
+string (walk_worst)
 ==========================================  ========  ========  ========
 
 In header_runs segment ``k`` holds a string of ``1 + 8k`` bytes, a run of
@@ -267,7 +288,8 @@ at one lane, 59,314 at two and 59,772 at three.
 
 The cut records take ``C`` times 14 bits (one bit for a moved cut and 13
 for the string bytes left, at most 8,191), 112 flops at two lanes, and
-the walk itself about 90. Each context of a lane adds 27 bits of string
+the walk itself about 105 (15 of them flag the empty headers of the eight
+bytes). Each context of a lane adds 27 bits of string
 bytes left (14 for the current item, 13 for the waiting one) and a
 first-of-string bit, each token slot one bit, and the pipeline about 75
 (the header reader's span and string end among them), so a lane grows by

@@ -53,10 +53,11 @@ and power figure that involves a macro is an estimate.
 | Throughput, build | at least 1,900 lookups per kcycle; at most 80,000 cycles | 1,978; 46,043 | the RTL is unchanged | 1,978; 46,043 | the same |
 | Sign-off verdict | SIGNOFF PASS | PASS (R12, R13) | FAIL: setup at SS | FAIL: `rebuilt` only (the views were R12's) | FAIL: `clocks` (port skew) and `rebuilt` |
 
-The lanes' header reading is newer than G3 and not yet in a layout. With it,
-the bench's builds take at most 63,155 cycles at two lanes (7,168 empty
-strings and one string of 1,022 bytes; specification, Cycle budget), and the
-workload's build 46,039.
+The lanes' header reading and the walk's passing of empty strings are newer
+than G3 and not yet in a layout. With them, the bench's builds take at most
+61,016 cycles at two lanes (two_strings), and the workload's build 46,039.
+The longest builds found take 74,951 cycles at one lane, 61,610 at two and
+61,014 at three (specification, Cycle budget).
 
 ## What is open
 
@@ -105,10 +106,6 @@ workload's build 46,039.
 - Gated macros take no clock edge without chip enable, so the fakeram
   model's unknown output on an idle edge no longer checks that read data is
   used only in the cycle after its read (design review G-3).
-- At one lane a table build can take more than 80,000 cycles: 6,144 empty
-  strings and one string of 2,046 bytes take 83,870, as the header walk and
-  one context's tokens at one every four cycles add up (specification,
-  Cycle budget).
 - The bench assumes two lanes in three places (the rate, the sets that put
   a header on a two-lane cut, and the ten MBIST pass bits); at three lanes
   `one_string`, `long1k` and `ring_reuse` pass (run B7). Nothing checks
