@@ -2,6 +2,7 @@
 # Test vector sets
 
 import argparse
+import inspect
 import os
 import random
 import sys
@@ -563,6 +564,130 @@ def empty_after_moved():
     return beats, check
 
 
+def segment_bounds(lanes):
+    contexts = 4 * lanes
+    return [(k * model.SAMPLE_LIMIT // contexts, (k + 1) * model.SAMPLE_LIMIT // contexts) for k in range(contexts)]
+
+
+def header_runs(lanes):
+    generator = random.Random(1017)
+
+    # Start a run of empty strings after 1 + 8k string bytes in segment k, so that the runs of the
+    # segments fall at different token numbers, and fill each segment with one more string
+    bounds = segment_bounds(lanes)
+    sample = bytearray()
+    for k, (start, end) in enumerate(bounds):
+        first = model.header(1 + 8 * k) + random_bytes(generator, 1 + 8 * k)
+        last = 59 + 8 * (len(bounds) - 1 - k)
+        last_header = model.header(last)
+        runs = end - start - len(first) - len(last_header) - last
+        sample += first + b"\x00" * runs + last_header + random_bytes(generator, last)
+    sample = bytes(sample)
+    require(len(sample) == model.SAMPLE_LIMIT, f"sample of {len(sample)} bytes")
+    require(model.cuts(sample, lanes) == [(start, 0) for start, _ in bounds], "a cut is not on a header")
+    strings = [b"", b"run", random_bytes(generator, 40)]
+
+    def check(engine):
+        count = len(model.sample_strings(sample)[0])
+        return f"{count} sample strings, runs of empty strings at a different token number in each segment"
+
+    return column_beats(0x1300, sample, strings), check
+
+
+def empty_run(lanes):
+    generator = random.Random(1018)
+
+    # Fill every segment but the last with empty strings and the last with one string, which one
+    # context then encodes alone
+    last_start = segment_bounds(lanes)[-1][0]
+    string = random_bytes(generator, model.SAMPLE_LIMIT - last_start - 2)
+    sample = b"\x00" * last_start + model.header(len(string)) + string
+    require(len(sample) == model.SAMPLE_LIMIT, f"sample of {len(sample)} bytes")
+    strings = [string[:100], b"", string[500:520]]
+
+    def check(engine):
+        return f"{last_start} empty strings, then one string of {len(string)} bytes"
+
+    return column_beats(0x1400, sample, strings), check
+
+
+def empty_straddle(lanes):
+    generator = random.Random(1020)
+
+    # Repeat six one-byte and one two-byte empty header from byte 1, so that every two-byte header
+    # crosses an eight-byte boundary and every fourth a ring beat, then fill the last segment with
+    # one string
+    last_start = segment_bounds(lanes)[-1][0]
+    units = (last_start - 1) // 8
+    front = b"\x00" + (b"\x00" * 6 + b"\x80\x00") * units
+    front += b"\x00" * (last_start - len(front))
+    string = random_bytes(generator, model.SAMPLE_LIMIT - last_start - 2)
+    sample = front + model.header(len(string)) + string
+    require(len(sample) == model.SAMPLE_LIMIT, f"sample of {len(sample)} bytes")
+    strings = [string[:50], b"", string[200:230]]
+
+    def check(engine):
+        return f"{units} two-byte and {last_start - 2 * units} one-byte empty strings, then one string"
+
+    return column_beats(0x1600, sample, strings), check
+
+
+EMPTY_RUNS = (b"", b"\x00" * 8, b"", b"\x80\x00" * 4)
+
+
+def header_stagger(lanes):
+    generator = random.Random(1019)
+
+    # Give segment k a block of short strings at token numbers k h to (k + 1) h, so that one segment
+    # is always in its block: one-byte strings in even segments, and in odd ones one-byte strings
+    # each after eight bytes of empty strings, with one-byte and two-byte headers in turn. Random
+    # strings fill the rest.
+    bounds = segment_bounds(lanes)
+    block = (bounds[0][1] - 4) // (len(bounds) + 9)
+    sample = bytearray()
+    for k, (start, end) in enumerate(bounds):
+        part = bytearray()
+        if k > 0:
+            part += model.header(k * block) + random_bytes(generator, k * block)
+        for _ in range(block):
+            part += EMPTY_RUNS[k % 4] + model.header(1) + random_bytes(generator, 1)
+        room = end - start - len(part)
+        last = room - len(model.header(room - 1))
+        part += model.header(last) + random_bytes(generator, last)
+        require(len(part) == end - start, f"segment {k} of {len(part)} bytes")
+        sample += part
+    sample = bytes(sample)
+    strings = [b"x", b"", random_bytes(generator, 30)]
+
+    def check(engine):
+        count = len(model.sample_strings(sample)[0])
+        return f"{count} sample strings, blocks of {block} short strings staggered over the segments"
+
+    return column_beats(0x1500, sample, strings), check
+
+
+def walk_worst(lanes):
+    generator = random.Random(1021)
+
+    # Put one string in the last segment, empty strings in the one before, and empty strings each
+    # followed by a one-byte string in the rest, which take the walk two cycles a byte
+    bounds = segment_bounds(lanes)
+    front = bytearray()
+    while len(front) + 3 <= bounds[-2][0]:
+        front += b"\x00" + model.header(1) + random_bytes(generator, 1)
+    front += b"\x00" * (bounds[-1][0] - len(front))
+    string = random_bytes(generator, model.SAMPLE_LIMIT - len(front) - 2)
+    sample = bytes(front) + model.header(len(string)) + string
+    require(len(sample) == model.SAMPLE_LIMIT, f"sample of {len(sample)} bytes")
+    strings = [string[:60], b"", b"\x00\x01"]
+
+    def check(engine):
+        count = len(model.sample_strings(sample)[0])
+        return f"{count} sample strings, the last of {len(string)} bytes"
+
+    return column_beats(0x1700, sample, strings), check
+
+
 def one_segment():
     generator = random.Random(1017)
 
@@ -649,6 +774,11 @@ SETS = (
     ("sample_headers", sample_headers),
     ("mixed_segments", mixed_segments),
     ("empty_after_moved", empty_after_moved),
+    ("header_runs", header_runs),
+    ("empty_run", empty_run),
+    ("header_stagger", header_stagger),
+    ("empty_straddle", empty_straddle),
+    ("walk_worst", walk_worst),
     ("one_segment", one_segment),
     ("empty_last_beat", empty_last_beat),
 )
@@ -663,7 +793,8 @@ def write_lines(path, header, lines):
 
 
 def write_set(directory, name, make, lanes):
-    beats, check = make()
+    # A set laid out by segments takes the lane count
+    beats, check = make(lanes) if inspect.signature(make).parameters else make()
     engine = model.Engine(lanes)
     engine.run(beats)
 

@@ -50,8 +50,14 @@ and power figure that involves a macro is an estimate.
 | Register clock slew at TT; port registers from the mean, every corner | 60 ps; 50 ps (1.0 GHz), 47.6 ps (1.05 GHz) | 54.8 ps; 39.8 ps | 54.8 ps; 39.8 ps | 45.8 ps; 47.86 ps at SS | 45.8 ps; **47.86 ps at SS, over** (35.4 at TT, 28.6 at FF) |
 | SRAM and SRAM-gate clock pins at TT (own script) | at most 60 ps | 19.8 to 165.1 ps (four gates over) | the same | 8.5 to 21.7 ps (20 pins) | the same |
 | Outline | die 52,488 um2, utilization at most 53%, pins on their release 1.1 edges, M7 reservation unchanged | 52,488 um2, 52.8% | -- | 52,488 um2, **53.1%, over** (own script) | the same |
-| Throughput, build | at least 1,900 lookups per kcycle; at most 80,000 cycles | 1,978; 46,043 (61,016 worst) | the RTL is unchanged | 1,978; 46,043 (61,016 worst) | the same |
+| Throughput, build | at least 1,900 lookups per kcycle; at most 80,000 cycles | 1,978; 46,043 | the RTL is unchanged | 1,978; 46,043 | the same |
 | Sign-off verdict | SIGNOFF PASS | PASS (R12, R13) | FAIL: setup at SS | FAIL: `rebuilt` only (the views were R12's) | FAIL: `clocks` (port skew) and `rebuilt` |
+
+The lanes' header reading and the walk's passing of empty strings are newer
+than G3 and not yet in a layout. With them, the bench's builds take at most
+61,016 cycles at two lanes (two_strings), and the workload's build 46,039.
+The longest builds found take 74,951 cycles at one lane, 61,610 at two and
+61,014 at three (specification, Cycle budget).
 
 ## What is open
 
