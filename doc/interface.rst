@@ -250,10 +250,9 @@ TAP
 ---
 
 The TAP is an IEEE 1149.1 controller with a 4-bit instruction register.
-``tdo`` is driven from flops that change on the rising edge of ``tck``,
-so you sample it at the next rising edge. It is 0 outside the Shift-IR and
-Shift-DR states. There is no boundary scan register, so EXTEST and SAMPLE
-are not provided.
+``tdo`` changes only at the falling edge of ``tck``, as the standard
+requires, and is 0 outside the Shift-IR and Shift-DR states. There is no
+boundary scan register, so EXTEST and SAMPLE are not provided.
 
 ===========  ======  ========  ====================================================
 Instruction  Code    Length    Register
@@ -265,9 +264,12 @@ BYPASS       1111    1         Bypass; any code not listed also selects it
 ===========  ======  ========  ====================================================
 
 After reset the instruction register holds IDCODE. Capture-IR loads
-``0001``. Data registers shift least significant bit first.
+``0001``, and the instruction register takes the shifted code at the falling
+edge of ``tck`` in Update-IR. Data registers shift least significant bit
+first.
 
-MBIST control, updated at Update-DR and read back at Capture-DR:
+MBIST control, updated at the falling edge of ``tck`` in Update-DR and read
+back at Capture-DR:
 
 =====  =========  =================================================================
 Bit    Name       Use

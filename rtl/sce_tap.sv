@@ -82,7 +82,7 @@ module sce_tap #(
     end
   end
 
-  // Shift and update the instruction
+  // Shift the instruction, and update it at the falling edge
   always_ff @(posedge tck) begin
     if (state == CAPTURE_IR) begin
       instruction_shift <= 4'b0001;
@@ -91,7 +91,7 @@ module sce_tap #(
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -134,8 +134,8 @@ module sce_tap #(
     end
   end
 
-  // Update the MBIST control register
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Update the MBIST control register at the falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       control <= 2'b00;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -148,9 +148,13 @@ module sce_tap #(
   assign bist_select = control[0];
   assign bist_run = control[1];
 
-  // Drive tdo only while shifting
-  // tdo follows the rising edge rather than the falling edge of the standard,
-  // so the host samples it at the next rising edge.
-  assign tdo = ((state == SHIFT_DR) & data_shift[0]) | ((state == SHIFT_IR) & instruction_shift[0]);
+  // Drive tdo at the falling edge, only while shifting
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo <= 1'b0;
+    end else begin
+      tdo <= ((state == SHIFT_DR) & data_shift[0]) | ((state == SHIFT_IR) & instruction_shift[0]);
+    end
+  end
 
 endmodule

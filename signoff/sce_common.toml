@@ -64,8 +64,8 @@ reason = "the pass and fail bits are held once MBIST is done, and the TAP captur
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-to = ["u_tap.control", "u_tap.instruction", "u_tap.state"]
-reason = "IEEE 1149.1 TRST*: the asynchronous reset of the TAP controller, its instruction register and the MBIST control register, released with tms held at 1 for a tck edge on each side (interface, resets), so the controller stays in Test-Logic-Reset across the release"
+to = ["u_tap.control", "u_tap.instruction", "u_tap.state", "u_tap.tdo"]
+reason = "IEEE 1149.1 TRST*: the asynchronous reset of the TAP controller, its instruction register, the MBIST control register and the tdo flop, released with tms held at 1 for a tck edge on each side (interface, resets), so the controller stays in Test-Logic-Reset across the release"
 
 # Lockup latches that the chain stitching puts where a chain changes clock branch
 [[allow]]
