@@ -279,8 +279,9 @@ Bit    Name       Use
 =====  =========  =================================================================
 
 Set select first, then select and run together, and keep both until you have
-read the status. Clearing select releases the engine, which then clears its
-memories before it accepts a packet.
+read the status. Clearing select releases the engine from the second ``clk``
+edge after the update, and the engine then clears its memories as after
+``rst_n`` before it accepts a packet.
 
 MBIST status, loaded at Capture-DR once the synchronised done bit is set
 (before that, bits 20:1 read zero):
