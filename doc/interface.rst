@@ -226,8 +226,10 @@ Reset          Effect
                builder, packer and MBIST engine. The column in progress is lost. ``m_axis_tvalid``
                falls two cycles after ``rst_n`` falls, and ``s_axis_tready`` stays low until the
                memory clear ends, 258 to 300 cycles after ``rst_n`` rises. An MBIST run in
-               progress stops; its status bits read zero. If the TAP still requests a run, the
-               run starts again from its first element once ``rst_n`` is released.
+               progress stops and its status bits read zero. A status capture up to three
+               ``tck`` periods after ``rst_n`` falls can still read a finished run whole. If the
+               TAP still requests a run, the run starts again from its first element once
+               ``rst_n`` is released.
                Minimum length: 4 ``clk`` cycles.
 ``trst_n``     Asynchronous. Puts the TAP in Test-Logic-Reset, loads IDCODE into the instruction
                register and clears the MBIST control register. The engine sees the MBIST select
@@ -283,8 +285,7 @@ read the status. Clearing select releases the engine from the second ``clk``
 edge after the update, and the engine then clears its memories as after
 ``rst_n`` before it accepts a packet.
 
-MBIST status, loaded at Capture-DR once the synchronised done bit is set
-(before that, bits 20:1 read zero):
+MBIST status, loaded at Capture-DR:
 
 =========  ======  ========================================================
 Bits       Name    Use
@@ -293,6 +294,13 @@ Bits       Name    Use
 10:1       pass    One bit a macro: the run finished without a mismatch
 20:11      fail    One bit a macro: a mismatch was seen
 =========  ======  ========================================================
+
+The done bit reaches ``tck`` through a two-flop synchroniser. The TAP copies
+the fail bits at the first rising edge of ``tck`` that sees the synchronised
+done, and reports done with that copy from two rising edges later, if done is
+still set. Before that, and from the rising edge at which the synchronised
+done falls, every bit reads zero. A capture therefore reads either a finished
+run or zero.
 
 The macros are numbered as follows.
 

@@ -855,8 +855,10 @@ asynchronously from ``trst_n``, with no synchroniser, and you hold ``tms`` at
 
 The only crossings are the MBIST select and run bits (``tck`` to ``clk``,
 two-flop synchronisers, static during a run) and the status (``clk`` to
-``tck``): done passes a two-flop synchroniser, and the pass and fail bits,
-stable once done is set, are captured only when the synchronised done is set.
+``tck``): done passes a two-flop synchroniser, and the TAP copies the fail
+bits, stable once done is set, at the first ``tck`` edge of the synchronised
+done. It reports the copy two edges later only if done is still set, so a
+copy taken as an engine reset clears the bits is never read.
 
 After any reset of the engine, the builder invalidates every lane table
 entry, clears the symbol store and the symbol lengths in 256 cycles, and only
@@ -890,4 +892,6 @@ to ``reports/scan_chains.txt`` for the tester.
 MBIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up
 r0) on all ten macros in parallel, with all-zero and all-one words. Each
 SRAM wrapper compares the word it read with the expected one and reports a
-mismatch to the MBIST engine, which keeps a pass and a fail bit per macro.
+mismatch to the MBIST engine, which keeps a fail bit per macro. Once the run
+is done, the status gives each macro a pass bit, the complement of its fail
+bit.

@@ -79,7 +79,6 @@ module sce #(
   logic              bist_check;
   logic [MACROS-1:0] bist_error;
   logic              bist_done;
-  logic [MACROS-1:0] bist_pass;
   logic [MACROS-1:0] bist_fail;
 
   // Unit clock gates
@@ -153,7 +152,6 @@ module sce #(
     .bist_check   (bist_check),
     .bist_error   (bist_error),
     .bist_done    (bist_done),
-    .bist_pass    (bist_pass),
     .bist_fail    (bist_fail)
   );
 
@@ -177,7 +175,6 @@ module sce #(
     .bist_select (bist_select_tck),
     .bist_run    (bist_run_tck),
     .bist_done   (bist_done_tck),
-    .bist_pass   (bist_pass),
     .bist_fail   (bist_fail)
   );
 

@@ -14,7 +14,6 @@ module sce_mbist #(
   output logic              bist_check,
   input  logic [MACROS-1:0] bist_error,
   output logic              bist_done,
-  output logic [MACROS-1:0] bist_pass,
   output logic [MACROS-1:0] bist_fail
 );
 
@@ -126,12 +125,10 @@ module sce_mbist #(
   always_ff @(posedge clk) begin
     if (clear) begin
       bist_fail <= '0;
-      bist_pass <= '0;
       bist_done <= 1'b0;
     end else begin
       bist_fail <= fail_next;
       if (ending) begin
-        bist_pass <= ~fail_next;
         bist_done <= 1'b1;
       end
     end

@@ -10,7 +10,6 @@ module sce_tap #(
   output logic              bist_select,
   output logic              bist_run,
   input  logic              bist_done,
-  input  logic [MACROS-1:0] bist_pass,
   input  logic [MACROS-1:0] bist_fail
 );
 
@@ -51,6 +50,9 @@ module sce_tap #(
   logic [DATA_BITS-1:0]   capture_value;
   logic [DATA_BITS-1:0]   shift_value;
   logic [STATUS_BITS-1:0] status;
+  logic [1:0]             done_edges;
+  logic                   status_done;
+  logic [MACROS-1:0]      fail_copy;
 
   // Follow tms through the state diagram
   always_comb begin
@@ -101,8 +103,26 @@ module sce_tap #(
     end
   end
 
-  // Hold pass and fail at zero until the run is done
-  assign status = {bist_fail & {MACROS{bist_done}}, bist_pass & {MACROS{bist_done}}, bist_done};
+  // Count the edges since the synchronised done rose
+  always_ff @(posedge tck) begin
+    if (!bist_done) begin
+      done_edges <= 2'd0;
+    end else if (done_edges != 2'd3) begin
+      done_edges <= done_edges + 2'd1;
+    end
+  end
+
+  // Copy the fail bits at the first edge of the synchronised done, and report the copy two edges
+  // later if done is still set. An engine reset near the copy clears fail and done together, so
+  // done falls here before a wrong copy can be reported. A macro passes when its fail bit is clear.
+  always_ff @(posedge tck) begin
+    if (bist_done & (done_edges == 2'd0)) begin
+      fail_copy <= bist_fail;
+    end
+  end
+
+  assign status_done = bist_done & (done_edges == 2'd3);
+  assign status = {fail_copy & {MACROS{status_done}}, ~fail_copy & {MACROS{status_done}}, status_done};
 
   // Capture the selected register; BYPASS captures 0
   always_comb begin

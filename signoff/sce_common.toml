@@ -57,9 +57,9 @@ reason = "MBIST done into tck, and the TAP's run and select into clk, each throu
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.bist_fail", "u_mbist.bist_pass"]
-to = ["u_tap.data_shift"]
-reason = "the pass and fail bits are held once MBIST is done, and the TAP captures them only behind the synchronised done"
+from = ["u_mbist.bist_fail"]
+to = ["u_tap.fail_copy"]
+reason = "the fail bits are held once MBIST is done, and the TAP copies them only at the first tck edge of the synchronised done and reports the copy only if that done is still set two edges later"
 
 [[crossing]]
 scheme = "other"

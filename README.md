@@ -100,9 +100,9 @@ and power figure that involves a macro is an estimate.
 - Gated macros take no clock edge without chip enable, so the fakeram
   model's unknown output on an idle edge no longer checks that read data is
   used only in the cycle after its read (design review G-3).
-- The bench assumes two lanes in three places (the rate, the sets that put
-  a header on a two-lane cut, and the ten MBIST pass bits); at three lanes
-  `one_string`, `long1k` and `ring_reuse` pass (run B7). Nothing checks
+- The bench assumes two lanes in two places (the rate and the sets that put
+  a header on a two-lane cut); at three lanes `one_string`, `long1k` and
+  `ring_reuse` pass (run B7). Nothing checks
   that a build sets the reorder rows to match `LANES` other than the top
   level's own derivation. An empty first sample from random flop values is
   fixed by the same gate as S1-1 but is not covered by a bench run.
