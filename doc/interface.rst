@@ -237,8 +237,10 @@ Reset          Effect
                builder, packer and MBIST engine. The column in progress is lost. ``m_axis_tvalid``
                falls two cycles after ``rst_n`` falls, and ``s_axis_tready`` stays low until the
                memory clear ends, 258 to 300 cycles after ``rst_n`` rises. An MBIST run in
-               progress stops; its status bits read zero. If the TAP still requests a run, the
-               run starts again from its first element once ``rst_n`` is released.
+               progress stops and its status bits read zero. A status capture up to three
+               ``tck`` periods after ``rst_n`` falls can still read a finished run whole. If the
+               TAP still requests a run, the run starts again from its first element once
+               ``rst_n`` is released.
                Minimum length: 4 ``clk`` cycles.
 ``trst_n``     Asynchronous. Puts the TAP in Test-Logic-Reset, loads IDCODE into the instruction
                register and clears the MBIST control register. The engine sees the MBIST select
@@ -261,10 +263,9 @@ TAP
 ---
 
 The TAP is an IEEE 1149.1 controller with a 4-bit instruction register.
-``tdo`` is driven from flops that change on the rising edge of ``tck``,
-so you sample it at the next rising edge. It is 0 outside the Shift-IR and
-Shift-DR states. There is no boundary scan register, so EXTEST and SAMPLE
-are not provided.
+``tdo`` changes only at the falling edge of ``tck``, as the standard
+requires, and is 0 outside the Shift-IR and Shift-DR states. There is no
+boundary scan register, so EXTEST and SAMPLE are not provided.
 
 ===========  ======  ========  ====================================================
 Instruction  Code    Length    Register
@@ -276,10 +277,12 @@ BYPASS       1111    1         Bypass; any code not listed also selects it
 ===========  ======  ========  ====================================================
 
 The engine has ``M = 6 + 2 x LANES`` macros, ten at two lanes. After reset
-the instruction register holds IDCODE. Capture-IR loads
-``0001``. Data registers shift least significant bit first.
+the instruction register holds IDCODE. Capture-IR loads ``0001``, and the
+instruction register takes the shifted code at the falling edge of ``tck``
+in Update-IR. Data registers shift least significant bit first.
 
-MBIST control, updated at Update-DR and read back at Capture-DR:
+MBIST control, updated at the falling edge of ``tck`` in Update-DR and read
+back at Capture-DR:
 
 =====  =========  =================================================================
 Bit    Name       Use
@@ -289,11 +292,11 @@ Bit    Name       Use
 =====  =========  =================================================================
 
 Set select first, then select and run together, and keep both until you have
-read the status. Clearing select releases the engine, which then clears its
-memories before it accepts a packet.
+read the status. Clearing select releases the engine from the second ``clk``
+edge after the update, and the engine then clears its memories as after
+``rst_n`` before it accepts a packet.
 
-MBIST status, loaded at Capture-DR once the synchronised done bit is set
-(before that, bits 2M:1 read zero):
+MBIST status, loaded at Capture-DR:
 
 =========  ======  ========================================================
 Bits       Name    Use
@@ -302,6 +305,13 @@ Bits       Name    Use
 M:1        pass    One bit a macro: the run finished without a mismatch
 2M:M+1     fail    One bit a macro: a mismatch was seen
 =========  ======  ========================================================
+
+The done bit reaches ``tck`` through a two-flop synchroniser. The TAP copies
+the fail bits at the first rising edge of ``tck`` that sees the synchronised
+done, and reports done with that copy from two rising edges later, if done is
+still set. Before that, and from the rising edge at which the synchronised
+done falls, every bit reads zero. A capture therefore reads either a finished
+run or zero.
 
 The macros are numbered as follows, where ``l`` is a lane from 0 to
 ``LANES - 1``. At two lanes, 2 to 5 are the lanes' tables and 6 to 9 the rest.
@@ -320,5 +330,5 @@ Index              Macro
 =================  ==========================
 
 The run takes M x 256 accesses on ``clk`` plus a few cycles, about 2,600
-cycles at two lanes, or 2.6 us at 1.0 GHz. The MBIST run leaves the memories at zero;
-the engine clears them again after the select bit falls.
+cycles at two lanes, or 2.6 us at 1.0 GHz. The MBIST run leaves the memories
+at zero, and the engine clears them again after the select bit falls.

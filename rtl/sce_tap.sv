@@ -10,7 +10,6 @@ module sce_tap #(
   output logic              bist_select,
   output logic              bist_run,
   input  logic              bist_done,
-  input  logic [MACROS-1:0] bist_pass,
   input  logic [MACROS-1:0] bist_fail
 );
 
@@ -51,6 +50,9 @@ module sce_tap #(
   logic [DATA_BITS-1:0]   capture_value;
   logic [DATA_BITS-1:0]   shift_value;
   logic [STATUS_BITS-1:0] status;
+  logic [1:0]             done_edges;
+  logic                   status_done;
+  logic [MACROS-1:0]      fail_copy;
 
   // Follow tms through the state diagram
   always_comb begin
@@ -82,7 +84,7 @@ module sce_tap #(
     end
   end
 
-  // Shift and update the instruction
+  // Shift the instruction, and update it at the falling edge
   always_ff @(posedge tck) begin
     if (state == CAPTURE_IR) begin
       instruction_shift <= 4'b0001;
@@ -91,7 +93,7 @@ module sce_tap #(
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -101,8 +103,26 @@ module sce_tap #(
     end
   end
 
-  // Hold pass and fail at zero until the run is done
-  assign status = {bist_fail & {MACROS{bist_done}}, bist_pass & {MACROS{bist_done}}, bist_done};
+  // Count the edges since the synchronised done rose
+  always_ff @(posedge tck) begin
+    if (!bist_done) begin
+      done_edges <= 2'd0;
+    end else if (done_edges != 2'd3) begin
+      done_edges <= done_edges + 2'd1;
+    end
+  end
+
+  // Copy the fail bits at the first edge of the synchronised done, and report the copy two edges
+  // later if done is still set. An engine reset near the copy clears fail and done together, so
+  // done falls here before a wrong copy can be reported. A macro passes when its fail bit is clear.
+  always_ff @(posedge tck) begin
+    if (bist_done & (done_edges == 2'd0)) begin
+      fail_copy <= bist_fail;
+    end
+  end
+
+  assign status_done = bist_done & (done_edges == 2'd3);
+  assign status = {fail_copy & {MACROS{status_done}}, ~fail_copy & {MACROS{status_done}}, status_done};
 
   // Capture the selected register; BYPASS captures 0
   always_comb begin
@@ -134,8 +154,8 @@ module sce_tap #(
     end
   end
 
-  // Update the MBIST control register
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Update the MBIST control register at the falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       control <= 2'b00;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -148,9 +168,13 @@ module sce_tap #(
   assign bist_select = control[0];
   assign bist_run = control[1];
 
-  // Drive tdo only while shifting
-  // tdo follows the rising edge rather than the falling edge of the standard,
-  // so the host samples it at the next rising edge.
-  assign tdo = ((state == SHIFT_DR) & data_shift[0]) | ((state == SHIFT_IR) & instruction_shift[0]);
+  // Drive tdo at the falling edge, only while shifting
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo <= 1'b0;
+    end else begin
+      tdo <= ((state == SHIFT_DR) & data_shift[0]) | ((state == SHIFT_IR) & instruction_shift[0]);
+    end
+  end
 
 endmodule

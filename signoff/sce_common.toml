@@ -57,15 +57,15 @@ reason = "MBIST done into tck, and the TAP's run and select into clk, each throu
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.bist_fail", "u_mbist.bist_pass"]
-to = ["u_tap.data_shift"]
-reason = "the pass and fail bits are held once MBIST is done, and the TAP captures them only behind the synchronised done"
+from = ["u_mbist.bist_fail"]
+to = ["u_tap.fail_copy"]
+reason = "the fail bits are held once MBIST is done, and the TAP copies them only at the first tck edge of the synchronised done and reports the copy only if that done is still set two edges later"
 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-to = ["u_tap.control", "u_tap.instruction", "u_tap.state"]
-reason = "IEEE 1149.1 TRST*: the asynchronous reset of the TAP controller, its instruction register and the MBIST control register, released with tms held at 1 for a tck edge on each side (interface, resets), so the controller stays in Test-Logic-Reset across the release"
+to = ["u_tap.control", "u_tap.instruction", "u_tap.state", "u_tap.tdo"]
+reason = "IEEE 1149.1 TRST*: the asynchronous reset of the TAP controller, its instruction register, the MBIST control register and the tdo flop, released with tms held at 1 for a tck edge on each side (interface, resets), so the controller stays in Test-Logic-Reset across the release"
 
 # Lockup latches that the chain stitching puts where a chain changes clock branch
 [[allow]]
