@@ -521,11 +521,11 @@ Encode window
 The drop limit is set at 1.25 times the power of the sustained encode
 workload, so power and drop are judged while the engine encodes, not while
 it builds. In the bench's workload run the table's last beat leaves at
-46,905 ns and the first string beat enters at 46,636 ns; the string beats
-enter until 68,891 ns and the END record leaves at 69,329 ns. The encode
-window runs from 47,000 ns, 94 cycles after the table has left, once both
-lanes hold work, to 68,800 ns, 91 cycles before the last string beat
-enters, so that the lanes are busy throughout: 21,800 cycles. The
+46,894 ns, the string beats enter until 68,872 ns and the END record leaves
+at 69,292 ns. The encode window runs from 47,000 ns, 106 cycles after the
+table has left, once both lanes hold work, to 68,800 ns, 72 cycles before
+the last string beat enters, so that the lanes are busy throughout: 21,800
+cycles. The
 configuration's ``power.from_ns`` and ``power.to_ns`` hold these times.
 The build phase's power is an own figure of the power script, for
 information.

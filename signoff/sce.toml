@@ -21,8 +21,8 @@ name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 vars = { clk_period = "1000" }
 
-# The encode window of the workload run (specification, power): from 94 cycles after the
-# table's last beat to 91 cycles before the last string beat enters, with both lanes busy
+# The encode window of the workload run (specification, power): from 106 cycles after the
+# table's last beat to 72 cycles before the last string beat enters, with both lanes busy
 [power]
 from_ns = 47000
 to_ns = 68800

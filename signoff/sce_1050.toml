@@ -21,8 +21,8 @@ name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 vars = { clk_period = "952" }
 
-# The encode window of the workload run (specification, power): from 94 cycles after the
-# table's last beat to 91 cycles before the last string beat enters, with both lanes busy
+# The encode window of the workload run (specification, power): from 106 cycles after the
+# table's last beat to 72 cycles before the last string beat enters, with both lanes busy
 # (at 0.952 ns the run's beats fall on the same cycles as at 1.0 ns, and the window is the
 # same 21,800 cycles: 44,747.8 to 65,501.4 ns)
 [power]
