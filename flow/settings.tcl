@@ -69,6 +69,7 @@ set tap_cell TAPCELL_ASAP7_75t_$primary_vt
 set scan_mux_cell AO22x1_ASAP7_75t_$primary_vt
 set scan_inverter_cell INVx1_ASAP7_75t_$primary_vt
 set port_buffer_cell BUFx2_ASAP7_75t_$primary_vt
+set clock_inverter_cell INVx2_ASAP7_75t_$primary_vt
 
 # Floorplan targets. Utilization counts cells with taps, and macros, over the core, at the
 # end of the flow. Repair in placement added no net cell area here (run P2: 13,280 um2 placed

@@ -113,6 +113,42 @@ foreach line [split [tee -q -s result.string select -list {c:*$_*DFF*_}] "\n"] {
 }
 yosys cd ..
 
+# Falling-edge flops. ASAP7 has no falling-edge flop with an asynchronous reset, so dfflibmap
+# maps one to DFFASRHQNx1 behind an inverter of its clock (one per unit), and one without a
+# reset to DFFLQNx1. Each clock port gets one inverter of the flow's own cell, named after
+# the port, which may drive flop clock pins alone, so that the tree builds below it.
+proc selected {args} {
+  set names {}
+  foreach line [split [tee -q -s result.string select -list {*}$args] "\n"] {
+    if {[regexp {^sce/(.+)$} $line -> name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+yosys cd sce
+set clock_inverters [selected t:DFF* {%ci1:+[CLK]} {%ci1:+[Y]} t:INV* %i]
+if {[llength $clock_inverters]} {
+  chtype -set $clock_inverter_cell {*}$clock_inverters
+  opt_merge -share_all {*}$clock_inverters
+  opt_clean -purge
+}
+set inverted_flops 0
+foreach inverter [selected t:DFF* {%ci1:+[CLK]} {%ci1:+[Y]} t:INV* %i] {
+  set port [selected $inverter {%ci1:+[A]} i:* %i]
+  if {[llength $port] != 1} {
+    error "synth: clock inverter $inverter is not fed from a clock port"
+  }
+  select -assert-none $inverter {%co1:+[Y]} w:* %i {%co1:-[CLK]} c:* %i
+  yosys rename $inverter ${port}_inverter
+  set count [llength [selected ${port}_inverter {%co1:+[Y]} w:* %i {%co1:+[CLK]} t:DFF* %i]]
+  puts "synth: ${port}_inverter clocks $count flops"
+  incr inverted_flops $count
+}
+set falling_flops [expr {$inverted_flops + [llength [selected t:DFFL*]]}]
+yosys cd ..
+
 insbuf -buf {*}$port_buffer_cell A Y
 check -assert -mapped
 tee -o $build_dir/reports/synth_check.txt check
@@ -135,6 +171,7 @@ set report [open $build_dir/reports/synth_cells.txt a]
 dict for {vt count} $flavour_counts {
   puts $report [format "%-12s %8d  %4.1f %%" $vt $count [expr {100.0 * $count / $cell_total}]]
 }
+puts $report [format "%-12s %8d  (%d behind a clock inverter)" falling $falling_flops $inverted_flops]
 close $report
 
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v

@@ -57,9 +57,9 @@ yosys -q -l "$out/cell_models.log" -p "$commands" > /dev/null
 rm "$out/cells.raw.v"
 
 # Check the cells that the project's scan and reset logic depends on
-for cell in SDFHx1_ASAP7_75t_L SDFLx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L \
+for cell in SDFHx1_ASAP7_75t_L SDFLx1_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L DFFLQNx1_ASAP7_75t_L \
             DLLx1_ASAP7_75t_L DHLx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L \
-            TAPCELL_ASAP7_75t_L AO22x1_ASAP7_75t_L; do
+            TAPCELL_ASAP7_75t_L AO22x1_ASAP7_75t_L INVx2_ASAP7_75t_L; do
   if ! grep -q "^module $cell(" "$out/cells.v"; then
     echo "cell_models: no model of $cell" >&2
     exit 1
