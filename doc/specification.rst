@@ -873,9 +873,27 @@ Every flop is a muxed-D scan flop, including those of the recurrence and of
 the TAP. The asynchronously reset TAP flops have a scan multiplexer ahead of
 D. Sixteen chains are stitched in placement order after global placement,
 with lengths within 2% of each other and no hop longer than 30 um. A lockup
-latch sits wherever a chain passes between ``clk`` and ``tck``, or between two
-clock-gate branches. No chain ends on a synchroniser's first stage. In shift,
-the SRAM wrappers hold chip enable low.
+latch sits wherever a chain passes from a rising-edge flop to another clock
+branch, whether between ``clk`` and ``tck`` or between two clock-gate
+branches. No chain ends on a synchroniser's first stage. In shift, the SRAM
+wrappers hold chip enable low.
+
+The TAP's instruction register, its MBIST control register and its ``tdo``
+flop load on the falling edge of ``tck``. ASAP7 has no falling-edge flop with
+an asynchronous reset, so synthesis maps each of them to ``DFFASRHQNx1``
+behind ``tck_inverter`` (``INVx2``). That is the one inverter of ``tck``, and
+it drives flop clock pins alone, so the tree builder gives it a subtree of
+the ``tck`` tree. Synthesis stops on an inverter in a clock path that does
+not meet these rules. A falling-edge flop without a reset would map to
+``DFFLQNx1`` and be swapped for ``SDFL``.
+
+Falling-edge elements stand at the head of a chain, right after ``scan_in``
+or after other falling-edge elements. One that followed a rising-edge flop
+would load that flop's new bit at the end of the cycle, and the bit that the
+flop captured would be lost. A falling-edge element that feeds a rising-edge
+one on another branch takes no lockup latch, because it already launches
+half a period before the next rising edge. A latch there would open on that
+rising edge and pass the new bit at once.
 
 The chains are cut into sixteen strips of equal flop count from west to east,
 and each chain runs up its strip and back down in bands, grouped by clock
@@ -884,8 +902,8 @@ clock and is open while it is low, so the next flop captures the value held
 since the launching edge for any skew under half a period. Each chain's
 ``scan_in`` and ``scan_out`` ports are moved along the south edge to face its
 end flops. The ``SDFH`` scan flops shift from ``QN``, so the data inverts at
-every flop and not at a latch. The flow writes the chain order, flop by flop,
-to ``reports/scan_chains.txt`` for the tester.
+every flop and not at a latch. The flow writes the chain order, flop by flop
+with the edge that loads each, to ``reports/scan_chains.txt`` for the tester.
 
 MBIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up
 r0) on all ten macros in parallel, with all-zero and all-one words. Each

@@ -14,15 +14,17 @@ proc distance {from to} {
     / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Root port and top-level clock gate of a clock net, traced back through buffers and gates
+# Root port and top-level clock gate of a clock net, traced back through buffers and gates.
+# inverted_net records whether the net carries the root's clock inverted.
 proc clock_branch {net} {
-  global branch_of_net
+  global branch_of_net inverted_net
   set key [expr {$net eq "NULL" ? "NULL" : [$net getName]}]
   if {[info exists branch_of_net($key)]} {
     return $branch_of_net($key)
   }
   set gate ""
   set branch ""
+  set inversions 0
   for {set depth 0} {$depth < 64 && $branch eq ""} {incr depth} {
     if {$net eq "NULL"} {
       set branch unclocked
@@ -47,12 +49,16 @@ proc clock_branch {net} {
       set gate [$inst getName]
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      if {[regexp {^(INV|CKINV)} $master]} {
+        incr inversions
+      }
       set net [[$inst findITerm A] getNet]
     } else {
       set branch "driven by [$inst getName]"
     }
   }
   set branch_of_net($key) $branch
+  set inverted_net($key) [expr {$inversions % 2}]
   return $branch
 }
 
@@ -474,6 +480,8 @@ foreach inst [$block getInsts] {
   set element_output($id) [$inst findITerm QN]
   set element_clock($id) [[$inst findITerm CLK] getNet]
   set element_domain($id) [clock_branch $element_clock($id)]
+  set inverted $inverted_net([expr {$element_clock($id) eq "NULL" ? "NULL" : [$element_clock($id) getName]}])
+  set element_edge($id) [expr {[string match SDFL* $master] != $inverted ? "falling" : "rising"}]
   set box [$inst getBBox]
   set pin_at(input,$id) [pin_location $scan_input]
   set pin_at(output,$id) [pin_location $element_output($id)]
@@ -494,6 +502,13 @@ for {set id 0} {$id < $element_count} {incr id} {
 dict for {domain count} $domain_counts {
   puts [format "scan: %6d elements on %s" $count $domain]
 }
+set falling_count 0
+for {set id 0} {$id < $element_count} {incr id} {
+  if {$element_edge($id) eq "falling"} {
+    incr falling_count
+  }
+}
+puts "scan: $falling_count elements load on the falling edge"
 
 # Mark synchroniser stages. A first stage is a flop named first_stage (the register of the
 # synchroniser wrappers) or one fed straight from a flop on the other clock. A second stage
@@ -617,7 +632,8 @@ for {set pass 0} {$pass < 40} {incr pass} {
 
 # Give each port the chain's own flop nearest to it. Ports move to face the chain ends
 # later, so a flop traded in from another strip would only leave a long hop inside the
-# chain (chain 3 of run F2, 37.7 um).
+# chain (chain 3 of run F2, 37.7 um). Falling-edge elements are kept for the head of
+# the chain (below) and are never anchors.
 set anchors [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] pin {input output} {
@@ -625,7 +641,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set nearest -1
     set nearest_distance 0
     for {set id 0} {$id < $element_count} {incr id} {
-      if {$chain_of($id) != $chain || $element_sync($id) || [dict exists $anchors $id]} {
+      if {$chain_of($id) != $chain || $element_sync($id) || [dict exists $anchors $id]
+          || $element_edge($id) eq "falling"} {
         continue
       }
       lassign $pin_at($pin,$id) x y
@@ -688,6 +705,33 @@ set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set strip [dict get $strips $chain]
 
+  # Take the falling-edge elements to the head of the chain, each the nearest to the last. A
+  # falling-edge element after a rising-edge one would load its neighbour's new bit at the
+  # end of the cycle and lose the bit that the neighbour captured.
+  set falling {}
+  set rising {}
+  foreach id $strip {
+    if {$element_edge($id) eq "falling"} {
+      lappend falling $id
+    } else {
+      lappend rising $id
+    }
+  }
+  set start [port_location [$block findBTerm "scan_in\[$chain\]"]]
+  set head {}
+  while {[llength $falling]} {
+    set nearest [lindex $falling 0]
+    foreach id $falling {
+      if {[distance $start $pin_at(input,$id)] < [distance $start $pin_at(input,$nearest)]} {
+        set nearest $id
+      }
+    }
+    lappend head $nearest
+    set falling [lsearch -all -inline -not -exact -integer $falling $nearest]
+    set start $pin_at(output,$nearest)
+  }
+  set strip $rising
+
   # Split each band into the way up and the way down
   set bands [dict create]
   foreach id $strip {
@@ -709,8 +753,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend route [list $key 0]
   }
 
-  # Walk the route from scan_in to scan_out
-  set position [port_location [$block findBTerm "scan_in\[$chain\]"]]
+  # Walk the route from scan_in, or from the head, to scan_out
+  set position $start
   set domain ""
   set order {}
   for {set index 0} {$index < [llength $route]} {incr index} {
@@ -734,15 +778,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend order {*}$part
   }
 
-  # Start and end on the flops nearest the ports
+  # Start and end on the flops nearest the ports; a chain with a head starts after it
   lassign $chain_anchors($chain) first_flop last_flop
-  foreach anchor [list $first_flop $last_flop] {
+  set ends [expr {[llength $head] ? [list $last_flop] : [list $first_flop $last_flop]}]
+  foreach anchor $ends {
     set index [lsearch -exact -integer $order $anchor]
     set order [lreplace $order $index $index]
   }
-  set order [concat [list $first_flop] $order [list $last_flop]]
-  set order [shorten_hops $order [port_location [$block findBTerm "scan_in\[$chain\]"]] \
-    [port_location [$block findBTerm "scan_out\[$chain\]"]]]
+  set order [concat [lrange $ends 0 end-1] $order [list $last_flop]]
+  set order [shorten_hops $order $start [port_location [$block findBTerm "scan_out\[$chain\]"]]]
 
   # Keep synchroniser flops off both ends of the chain
   for {set index [expr {[llength $order] - 1}]} {$index > 0 && $element_sync([lindex $order $index])} {incr index -1} {}
@@ -767,7 +811,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set index [lsearch -exact -integer $order $first]
     set order [linsert $order [expr {$index + 1}] $second]
   }
-  lappend chains $order
+  lappend chains [concat $head $order]
 }
 
 # Move each chain's ports along the south edge to face its end flops, on free M5 tracks,
@@ -867,9 +911,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 puts "scan: $pulled chain ends moved towards their ports"
 
-# Stitch each chain, with a lockup latch wherever the clock branch changes. The latch
-# takes the launching flop's clock and is open while it is low, so the next flop captures
-# the value held since the launching edge for any skew under half a period.
+# Stitch each chain, with a lockup latch wherever the clock branch changes after a rising-edge
+# flop. The latch takes the launching flop's clock and is open while it is low, so the next
+# flop captures the value held since the launching edge for any skew under half a period.
+# A falling-edge element already launches half a period ahead of the next rising edge, so
+# it takes no latch.
 set lockup_cell DLLx1_ASAP7_75t_$primary_vt
 set lockup_master [$db findMaster $lockup_cell]
 if {$lockup_master eq "NULL"} {
@@ -893,6 +939,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set driver_location [port_location $in_port]
   set driver_domain ""
   set driver_clock NULL
+  set driver_edge ""
   set longest 0.0
   set wire 0.0
   set lockups 0
@@ -902,7 +949,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set target [pin_location $element_input($id)]
 
     # Insert a lockup latch at the middle of the hop
-    if {$driver_domain ne "" && $driver_domain ne $element_domain($id)} {
+    set change [expr {$driver_domain ne "" && $driver_domain ne $element_domain($id)}]
+    if {$change && $driver_edge eq "falling" && $element_edge($id) eq "falling"} {
+      error "scan: chain $chain passes from $driver_domain to $element_domain($id) between falling-edge elements"
+    }
+    if {$change && $driver_edge eq "rising"} {
       set name "scan_lockup_${chain}_$lockups"
       set latch [odb::dbInst_create $block $lockup_master $name]
       set latch_out [odb::dbNet_create $block ${name}_q]
@@ -920,7 +971,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set longest [expr {max($longest, $hop)}]
       set wire [expr {$wire + $hop}]
       incr position
-      lappend lines [format "  %d %s %s lockup non-inverting" $position $name $lockup_cell]
+      lappend lines [format "  %d %s %s lockup non-inverting level" $position $name $lockup_cell]
       set net $latch_out
       set driver_location [pin_location [$latch findITerm Q]]
       incr lockups
@@ -936,8 +987,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $element_input($id) disconnect
     $element_input($id) connect $net
     incr position
-    lappend lines [format "  %d %s %s %s inverting" $position [string map {\\ ""} [$element_inst($id) getName]] \
-      [[$element_inst($id) getMaster] getName] $element_kind($id)]
+    lappend lines [format "  %d %s %s %s inverting %s" $position [string map {\\ ""} [$element_inst($id) getName]] \
+      [[$element_inst($id) getMaster] getName] $element_kind($id) $element_edge($id)]
 
     # Take the chain on from QN
     set net [$element_output($id) getNet]
@@ -948,6 +999,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set driver_location [pin_location $element_output($id)]
     set driver_domain $element_domain($id)
     set driver_clock $element_clock($id)
+    set driver_edge $element_edge($id)
   }
 
   # Drive scan_out from the last flop instead of its constant
@@ -1019,10 +1071,11 @@ set chain_file $reports/scan_chains.txt
 file mkdir $reports
 set file [open $chain_file w]
 puts $file "# Scan chain order of sce, generated by flow/scan_stitch.tcl in placement"
-puts $file "# One line per element from scan_in to scan_out: position, instance, master, kind, polarity."
-puts $file "# Every flop shifts from QN, so it inverts. Lockup latches pass data within the cycle and"
-puts $file "# are not counted in the length, which is the number of shift cycles. Instance names are"
-puts $file "# those of the flat netlist, without the database's escapes."
+puts $file "# One line per element from scan_in to scan_out: position, instance, master, kind, polarity, edge."
+puts $file "# Every flop shifts from QN, so it inverts. The edge is the clock edge that loads a flop;"
+puts $file "# falling-edge flops come first in their chain. Lockup latches (edge level) pass data within"
+puts $file "# the cycle and are not counted in the length, which is the number of shift cycles. Instance"
+puts $file "# names are those of the flat netlist, without the database's escapes."
 puts $file [join $records \n]
 close $file
 puts "scan: chain order written to $chain_file"
@@ -1038,8 +1091,9 @@ set table [format "%-5s %6s %9s %7s %8s %8s %9s" chain length "hop (um)" lockups
 foreach row $summary {
   append table \n [format "%-5d %6d %9.1f %7d %8.1f %8.1f %9.0f" {*}$row]
 }
-append table \n [format "lengths %d to %d (%.2f %% apart), %d lockup latches, %d hops over %.0f um" $shortest \
-  $longest_chain [expr {100.0 * ($longest_chain - $shortest) / $shortest}] $lockup_total [llength $long_hops] $max_hop]
+append table \n [format "lengths %d to %d (%.2f %% apart), %d lockup latches, %d falling-edge elements at chain heads, %d hops over %.0f um" \
+  $shortest $longest_chain [expr {100.0 * ($longest_chain - $shortest) / $shortest}] $lockup_total $falling_count \
+  [llength $long_hops] $max_hop]
 foreach hop $long_hops {
   append table \n "  $hop"
 }

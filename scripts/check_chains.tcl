@@ -23,15 +23,17 @@ proc is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
-# Root port and top-level clock gate of a clock net, traced back through buffers and gates
+# Root port and top-level clock gate of a clock net, traced back through buffers and gates.
+# inverted_net records whether the net carries the root's clock inverted.
 proc clock_branch {net} {
-  global branch_of_net
+  global branch_of_net inverted_net
   set key [expr {$net eq "NULL" ? "NULL" : [$net getName]}]
   if {[info exists branch_of_net($key)]} {
     return $branch_of_net($key)
   }
   set gate ""
   set branch ""
+  set inversions 0
   for {set depth 0} {$depth < 64 && $branch eq ""} {incr depth} {
     if {$net eq "NULL"} {
       set branch unclocked
@@ -56,6 +58,9 @@ proc clock_branch {net} {
       set gate [$inst getName]
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      if {[regexp {^(INV|CKINV)} $master]} {
+        incr inversions
+      }
       set net [[$inst findITerm A] getNet]
     } else {
       set branch "driven by [$inst getName]"
@@ -65,6 +70,7 @@ proc clock_branch {net} {
     set branch "too deep"
   }
   set branch_of_net($key) $branch
+  set inverted_net($key) [expr {$inversions % 2}]
   return $branch
 }
 
@@ -142,7 +148,7 @@ proc scan_sinks {net} {
 }
 
 proc run_checks {} {
-  global chain_count length_spread max_hop failures element_of_input
+  global chain_count length_spread max_hop failures element_of_input inverted_net
   if {![info exists ::env(CHECK_ODB)] || ![info exists ::env(CHAIN_FILE)]} {
     error "CHECK_ODB and CHAIN_FILE must name the placed database and the chain file"
   }
@@ -190,7 +196,16 @@ proc run_checks {} {
       continue
     }
     set instance($name) $inst
-    set domain($name) [clock_branch [[$inst findITerm CLK] getNet]]
+    set clock [[$inst findITerm CLK] getNet]
+    set domain($name) [clock_branch $clock]
+
+    # The edge that loads a flop: the cell's own, turned over by an inverted clock
+    set inverted $inverted_net([expr {$clock eq "NULL" ? "NULL" : [$clock getName]}])
+    if {$kind($name) eq "lockup"} {
+      set edge($name) level
+    } else {
+      set edge($name) [expr {[string match SDFL* $master] != $inverted ? "falling" : "rising"}]
+    }
   }
   set flops {}
   set lockups {}
@@ -327,6 +342,7 @@ proc run_checks {} {
   set wrong_clock {}
   set needless 0
   set passes 0
+  set falling_passes 0
   for {set index 0} {$index < [llength $traced]} {incr index} {
     set previous ""
     set latches {}
@@ -335,14 +351,24 @@ proc run_checks {} {
         lappend latches $name
         continue
       }
+      # A falling-edge element launches half a period ahead of the next rising edge and takes
+      # no latch; one behind it would open on the rising edge and pass the new bit at once.
       if {$previous ne ""} {
-        if {$domain($previous) ne $domain($name)} {
+        if {$domain($previous) ne $domain($name) && $edge($previous) eq "rising"} {
           incr passes
           if {[llength $latches] == 0} {
             lappend missing "chain $index: $previous to $name"
           } elseif {$domain([lindex $latches 0]) ne $domain($previous)} {
             lappend wrong_clock "chain $index: [lindex $latches 0]"
           }
+        } elseif {$edge($previous) eq "falling" && [llength $latches]} {
+          lappend wrong_clock "chain $index: [lindex $latches 0] after falling-edge $previous"
+        } elseif {$domain($previous) ne $domain($name) && $edge($name) eq "falling"} {
+          incr passes
+          lappend missing "chain $index: falling-edge $previous to falling-edge $name"
+        } elseif {$domain($previous) ne $domain($name)} {
+          incr passes
+          incr falling_passes
         } elseif {[llength $latches]} {
           incr needless [llength $latches]
         }
@@ -352,7 +378,27 @@ proc run_checks {} {
     }
   }
   report lockups [expr {[llength $missing] == 0 && [llength $wrong_clock] == 0}] \
-    "$passes changes of clock branch, [llength $missing] without a lockup, [llength $wrong_clock] latched on the wrong clock, $needless latches with no change[expr {[llength $missing] + [llength $wrong_clock] ? ": [lrange [concat $missing $wrong_clock] 0 3]" : ""}]"
+    "$passes changes of clock branch ($falling_passes after a falling-edge element, which needs no latch), [llength $missing] without a lockup, [llength $wrong_clock] latched on the wrong clock, $needless latches with no change[expr {[llength $missing] + [llength $wrong_clock] ? ": [lrange [concat $missing $wrong_clock] 0 3]" : ""}]"
+
+  # Look for falling-edge elements behind a rising-edge flop. Such an element loads the flop's
+  # new bit at the end of the cycle, so the bit that the flop captured is lost.
+  set falling 0
+  set behind {}
+  for {set index 0} {$index < [llength $traced]} {incr index} {
+    set rising ""
+    foreach name [lindex $traced $index 0] {
+      if {$edge($name) eq "rising"} {
+        set rising $name
+      } elseif {$edge($name) eq "falling"} {
+        incr falling
+        if {$rising ne ""} {
+          lappend behind "chain $index: $name after $rising"
+        }
+      }
+    }
+  }
+  report falling_heads [expr {[llength $behind] == 0}] \
+    "$falling falling-edge elements, [llength $behind] behind a rising-edge flop[expr {[llength $behind] ? ": [lrange $behind 0 3]" : ""}]"
 
   # Look for synchroniser stages at the chain ends
   set first_stages 0
@@ -469,9 +515,9 @@ proc run_checks {} {
       set current [llength $listed]
       lappend listed $length
       set rows_of($current) {}
-    } elseif {$current >= 0 && [regexp {^  (\d+) (\S+) (\S+) (flop|muxed|lockup) (inverting|non-inverting)$} $line \
-        -> position name master type polarity]} {
-      lappend rows_of($current) [list $position $name $master $type $polarity]
+    } elseif {$current >= 0 && [regexp {^  (\d+) (\S+) (\S+) (flop|muxed|lockup) (inverting|non-inverting) (rising|falling|level)$} \
+        $line -> position name master type polarity element_edge]} {
+      lappend rows_of($current) [list $position $name $master $type $polarity $element_edge]
     } else {
       lappend unparsed $line
     }
@@ -494,7 +540,7 @@ proc run_checks {} {
       set row [lindex $rows $position]
       set name [lindex $members $position]
       set expected [list [expr {$position + 1}] [string map {\\ ""} $name] [[$instance($name) getMaster] getName] $kind($name) \
-        [expr {$kind($name) eq "lockup" ? "non-inverting" : "inverting"}]]
+        [expr {$kind($name) eq "lockup" ? "non-inverting" : "inverting"}] $edge($name)]
       if {$row ne $expected} {
         lappend mismatches "chain $index: listed {$row}, traced {$expected}"
       }

@@ -20,7 +20,9 @@ mkdir -p "$out"
 start=$SECONDS
 
 # Turn the chain order into lengths, polarities and one check per element. A flop counts one
-# shift cycle and a lockup latch none. Where the file gives a polarity column, it is used.
+# shift cycle and a lockup latch none. Where the file gives polarity and edge columns, they are
+# used. A falling-edge flop behind a rising-edge one would lose that flop's captured bit, so
+# such a chain fails here, since shifting alone cannot show it.
 echo "shift_sim: reading $chain_file"
 awk -v source="$chain_file" '
   function fail(message) {
@@ -54,13 +56,14 @@ awk -v source="$chain_file" '
     }
     declared = $8 + 0
     flops = 0
+    rising = ""
     inversions = 0
     position = 0
     chains++
     next
   }
   /^[ \t]+[0-9]+[ \t]/ {
-    if (chains == 0 || (NF != 4 && NF != 5)) {
+    if (chains == 0 || NF < 4 || NF > 6) {
       fail("cannot read the element line")
     }
     position++
@@ -80,7 +83,18 @@ awk -v source="$chain_file" '
     } else {
       fail("unknown kind " kind)
     }
-    if (NF == 5) {
+    if (NF == 6 && kind != "lockup") {
+      if ($6 == "rising") {
+        rising = $2
+      } else if ($6 != "falling") {
+        fail("unknown edge " $6 " of a flop")
+      } else if (rising != "") {
+        fail("falling-edge " $2 " follows rising-edge " rising " in chain " chain)
+      }
+    } else if (NF == 6 && $6 != "level") {
+      fail("unknown edge " $6 " of a latch")
+    }
+    if (NF >= 5) {
       if ($5 == "inverting") {
         inverting = 1
       } else if ($5 == "non-inverting") {

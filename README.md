@@ -141,7 +141,7 @@ database, cover what the sign-off command does not measure:
 | `scripts/shift_sim.sh` | A 0011 flush and a random load and unload through every chain, from the chain hand-off file |
 | `scripts/mbist_netlist.sh` | March C- on all ten macros through the TAP (the locked netlist bench, 1.0 ns; its simulation has no delays, so it proves the algorithm and its cycle count, and at-speed operation at 0.952 ns rests on the mbist mode's timing in `signoff/sce_1050.toml`), and a run with a faulty macro that must set only its fail bit |
 | `scripts/four_state.sh` | No control output unknown after reset in Icarus, also with `tck` held at 0 and `trst_n` low |
-| `scripts/check_chains.tcl` | Sixteen chains within 2%, hops up to 30 um, lockup latches, chain ends, each synchroniser first stage followed by its own second stage, the chain file against the nets |
+| `scripts/check_chains.tcl` | Sixteen chains within 2%, hops up to 30 um, lockup latches, falling-edge elements at chain heads, chain ends, each synchroniser first stage followed by its own second stage, the chain file against the nets |
 | `scripts/check_targets.tcl` | SLVT share, utilization, clock insertion delay and spread at the registers |
 | `scripts/check_clock.tcl` | At SS, `clk` and `tck` arrival and spread by sink group (flops, SRAM clock pins, lockup latches, each gated branch), against 10% of the period (95.2 ps); at TT (`CHECK_CORNER=TT`), the slew at every SRAM clock pin and its gate's clock pin, against 60 ps |
 | `scripts/power_breakdown.tcl` | Power by component and by unit at TT in each configuration's encode window, each clock gate's open share and each macro's power; `make power-build` runs it on the build phase (1,000 to 46,500 ns at 1.0 GHz) for information |
