@@ -324,6 +324,7 @@ foreach row [$block getRows] {
   set row_length [expr {$row_length + ([$box xMax] - [$box xMin]) / double($dbu)}]
 }
 set cell_width 0.0
+set widest 0.0
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -332,9 +333,16 @@ foreach inst [$block getInsts] {
   }
   lappend cells $inst
   set cell_width [expr {$cell_width + [$master getWidth] / double($dbu)}]
+  set widest [expr {max($widest, [$master getWidth] / double($dbu))}]
 }
-set spread [expr {0.995 * $row_length / $cell_width}]
 set rows [$block getRows]
+
+# Leave the widest cell's width free at the end of every row, since a cell that does not
+# fit moves to the next row and would otherwise push the last cells past the last row
+set spread [expr {($row_length - [llength $rows] * $widest) / $cell_width}]
+if {$spread < 1.0} {
+  error "floorplan: the cells do not fit the rows for the drop estimate (spread $spread)"
+}
 set row_index 0
 set cursor [[[lindex $rows 0] getBBox] xMin]
 foreach inst $cells {
