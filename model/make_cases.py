@@ -688,6 +688,22 @@ def walk_worst(lanes):
     return column_beats(0x1700, sample, strings), check
 
 
+def empty_mixed():
+    # Fill the sample with eight-byte groups of one-byte and two-byte empty headers in turn, so that
+    # each group holds five empty strings and starts with a header
+    group = b"\x00" + b"\x80\x00" * 3 + b"\x00"
+    sample = group * (model.SAMPLE_LIMIT // len(group))
+    require(len(sample) == model.SAMPLE_LIMIT, "sample is not full")
+    strings = [b"", b"\x80", b"mixed"]
+
+    def check(engine):
+        count = len(model.sample_strings(sample)[0])
+        require(engine.columns[0].table.size == 0, "empty strings gave a table")
+        return f"{count} empty sample strings with one-byte and two-byte headers give an empty table"
+
+    return column_beats(0x1800, sample, strings), check
+
+
 def one_segment():
     generator = random.Random(1017)
 
@@ -779,6 +795,7 @@ SETS = (
     ("header_stagger", header_stagger),
     ("empty_straddle", empty_straddle),
     ("walk_worst", walk_worst),
+    ("empty_mixed", empty_mixed),
     ("one_segment", one_segment),
     ("empty_last_beat", empty_last_beat),
 )
