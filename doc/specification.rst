@@ -235,11 +235,13 @@ and the count phase stays near that of a sample of one string, about ``S``
 cycles, wherever the headers are.
 
 In the walk, a header that is an empty string takes the empty strings after
-it along, up to the end of its aligned eight bytes or the next cut, so that
+it along, with one-byte (``0x00``) and two-byte (``0x80 0x00``) headers
+alike, up to the end of its aligned eight bytes or the next cut, so that
 no cut falls inside them. The walk is
 therefore longest, at about two cycles a byte, where each empty string is
 followed by a one-byte string, and a full sample of empty strings takes
-about ``3 S / 8`` cycles (3,089 at two lanes).
+about ``3 S / 8`` cycles (3,089 at two lanes) when no two-byte header
+crosses an eight-byte boundary.
 
 A build costs about ``W + 5 (4,000 + K)`` cycles, where ``W`` is the walk
 and ``K`` the count phase. ``K`` is at least the number of tokens, and at
@@ -255,8 +257,18 @@ count phase 9,209, about 75,000 by the estimate, and the bench measures
 count phase instead. The longest builds found there take 61,610 cycles at
 two lanes (empty strings each followed by a one-byte string in every
 segment but the last) and 61,014 at three (two_strings), so the limit of
-80,000 cycles holds at every lane count. Among others, the bench prints
-``build_cycles`` for these samples:
+80,000 cycles holds at every lane count.
+
+A full sample of empty strings has no token, so its estimate follows from
+the rules above. Its walk takes at most ``3 (S / 8 + C) + C`` cycles,
+because each cut can end a run early, and its count phase ``S / (2 C)``
+cycles, rounded up. The estimate is then 28,208 cycles at one lane, 25,664
+at two and 24,830 at three, and the bench holds empty_mixed to it. Each
+eight bytes of that sample hold five empty strings, with one-byte and
+two-byte headers in turn, so its walk keeps to three cycles for every
+eight bytes only if a run takes both kinds of header.
+
+Among others, the bench prints ``build_cycles`` for these samples:
 
 ==========================================  ========  ========  ========
 Sample (vector set)                         1 lane    2 lanes   3 lanes
@@ -264,6 +276,8 @@ Sample (vector set)                         1 lane    2 lanes   3 lanes
 One 8,190-byte string (one_string)          60,969    60,973    60,995
 Two 4,094-byte strings (two_strings)        60,992    61,016    61,014
 8,192 empty strings (empty_strings)         20,231    17,728    17,004
+Empty strings, headers of one and two       20,230    17,726    17,006
+bytes in turn (empty_mixed)
 Runs of empty strings (header_runs)         35,585    43,263    45,031
 Empty strings in every segment but the      68,001    44,354    35,733
 last, then one string (empty_run)
