@@ -259,14 +259,18 @@ two lanes (empty strings each followed by a one-byte string in every
 segment but the last) and 61,014 at three (two_strings), so the limit of
 80,000 cycles holds at every lane count.
 
-A full sample of empty strings has no token, so its estimate follows from
-the rules above. Its walk takes at most ``3 (S / 8 + C) + C`` cycles,
-because each cut can end a run early, and its count phase ``S / (2 C)``
-cycles, rounded up. The estimate is then 28,208 cycles at one lane, 25,664
-at two and 24,830 at three, and the bench holds empty_mixed to it. Each
-eight bytes of that sample hold five empty strings, with one-byte and
-two-byte headers in turn, so its walk keeps to three cycles for every
-eight bytes only if a run takes both kinds of header.
+A sample of empty strings in every segment but the last, with one string
+filling the last, has an estimate that follows from the rules alone. For
+``E`` bytes of empty strings its walk takes at most
+``3 (E / 8 + 1 + C) + C`` cycles, because each cut can end a run early.
+Its count phase takes ``4 L`` cycles for the string's segment of
+``L = S / C`` bytes and four more for each eight bytes of a segment, with
+every fraction rounded up. The estimate is then 68,403 cycles at one lane,
+45,763 at two and 38,248 at three. The bench holds two such samples to it.
+Their eight-byte groups of empty strings have two-byte headers at bytes 1,
+3 and 5 between one-byte ones (empty_odd), or at bytes 0, 2, 4 and 6
+(empty_even), so the walk keeps to three cycles for each group only if a
+run takes a two-byte header at every place in the group.
 
 Among others, the bench prints ``build_cycles`` for these samples:
 
@@ -276,11 +280,13 @@ Sample (vector set)                         1 lane    2 lanes   3 lanes
 One 8,190-byte string (one_string)          60,969    60,973    60,995
 Two 4,094-byte strings (two_strings)        60,992    61,016    61,014
 8,192 empty strings (empty_strings)         20,231    17,728    17,004
-Empty strings, headers of one and two       20,230    17,726    17,006
-bytes in turn (empty_mixed)
 Runs of empty strings (header_runs)         35,585    43,263    45,031
 Empty strings in every segment but the      68,001    44,354    35,733
 last, then one string (empty_run)
+The same, two-byte headers at odd bytes     68,065    44,157    35,426
+(empty_odd)
+The same, two-byte headers at even bytes    68,031    44,111    35,258
+(empty_even)
 Staggered short strings (header_stagger)    68,077    51,686    53,702
 Empty strings with a two-byte header        70,757    47,951    38,941
 across each eight bytes, then one string

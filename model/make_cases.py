@@ -688,20 +688,33 @@ def walk_worst(lanes):
     return column_beats(0x1700, sample, strings), check
 
 
-def empty_mixed():
-    # Fill the sample with eight-byte groups of one-byte and two-byte empty headers in turn, so that
-    # each group holds five empty strings and starts with a header
-    group = b"\x00" + b"\x80\x00" * 3 + b"\x00"
-    sample = group * (model.SAMPLE_LIMIT // len(group))
-    require(len(sample) == model.SAMPLE_LIMIT, "sample is not full")
-    strings = [b"", b"\x80", b"mixed"]
+def empty_groups(lanes, identifier, seed, group):
+    generator = random.Random(seed)
+
+    # Repeat an eight-byte group of empty strings in every segment but the last, and fill the last
+    # with one string, which one context then encodes alone
+    last_start = segment_bounds(lanes)[-1][0]
+    front = group * (last_start // len(group)) + b"\x00" * (last_start % len(group))
+    string = random_bytes(generator, model.SAMPLE_LIMIT - last_start - 2)
+    sample = front + model.header(len(string)) + string
+    require(len(sample) == model.SAMPLE_LIMIT, f"sample of {len(sample)} bytes")
+    strings = [string[:40], b"", b"\x80\x00"]
 
     def check(engine):
         count = len(model.sample_strings(sample)[0])
-        require(engine.columns[0].table.size == 0, "empty strings gave a table")
-        return f"{count} empty sample strings with one-byte and two-byte headers give an empty table"
+        return f"{count - 1} empty strings, then one string of {len(string)} bytes"
 
-    return column_beats(0x1800, sample, strings), check
+    return column_beats(identifier, sample, strings), check
+
+
+def empty_odd(lanes):
+    # Put two-byte empty headers at bytes 1, 3 and 5 of each group, between one-byte ones
+    return empty_groups(lanes, 0x1800, 1022, b"\x00" + b"\x80\x00" * 3 + b"\x00")
+
+
+def empty_even(lanes):
+    # Put two-byte empty headers at bytes 0, 2, 4 and 6 of each group
+    return empty_groups(lanes, 0x1900, 1023, b"\x80\x00" * 4)
 
 
 def one_segment():
@@ -795,7 +808,8 @@ SETS = (
     ("header_stagger", header_stagger),
     ("empty_straddle", empty_straddle),
     ("walk_worst", walk_worst),
-    ("empty_mixed", empty_mixed),
+    ("empty_odd", empty_odd),
+    ("empty_even", empty_even),
     ("one_segment", one_segment),
     ("empty_last_beat", empty_last_beat),
 )
