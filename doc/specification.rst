@@ -235,11 +235,13 @@ and the count phase stays near that of a sample of one string, about ``S``
 cycles, wherever the headers are.
 
 In the walk, a header that is an empty string takes the empty strings after
-it along, up to the end of its aligned eight bytes or the next cut, so that
+it along, with one-byte (``0x00``) and two-byte (``0x80 0x00``) headers
+alike, up to the end of its aligned eight bytes or the next cut, so that
 no cut falls inside them. The walk is
 therefore longest, at about two cycles a byte, where each empty string is
 followed by a one-byte string, and a full sample of empty strings takes
-about ``3 S / 8`` cycles (3,089 at two lanes).
+about ``3 S / 8`` cycles (3,089 at two lanes) when no two-byte header
+crosses an eight-byte boundary.
 
 A build costs about ``W + 5 (4,000 + K)`` cycles, where ``W`` is the walk
 and ``K`` the count phase. ``K`` is at least the number of tokens, and at
@@ -255,8 +257,22 @@ count phase 9,209, about 75,000 by the estimate, and the bench measures
 count phase instead. The longest builds found there take 61,610 cycles at
 two lanes (empty strings each followed by a one-byte string in every
 segment but the last) and 61,014 at three (two_strings), so the limit of
-80,000 cycles holds at every lane count. Among others, the bench prints
-``build_cycles`` for these samples:
+80,000 cycles holds at every lane count.
+
+A sample of empty strings in every segment but the last, with one string
+filling the last, has an estimate that follows from the rules alone. For
+``E`` bytes of empty strings its walk takes at most
+``3 (E / 8 + 1 + C) + C`` cycles, because each cut can end a run early.
+Its count phase takes ``4 L`` cycles for the string's segment of
+``L = S / C`` bytes and four more for each eight bytes of a segment, with
+every fraction rounded up. The estimate is then 68,403 cycles at one lane,
+45,763 at two and 38,248 at three. The bench holds two such samples to it.
+Their eight-byte groups of empty strings have two-byte headers at bytes 1,
+3 and 5 between one-byte ones (empty_odd), or at bytes 0, 2, 4 and 6
+(empty_even), so the walk keeps to three cycles for each group only if a
+run takes a two-byte header at every place in the group.
+
+Among others, the bench prints ``build_cycles`` for these samples:
 
 ==========================================  ========  ========  ========
 Sample (vector set)                         1 lane    2 lanes   3 lanes
@@ -267,6 +283,10 @@ Two 4,094-byte strings (two_strings)        60,992    61,016    61,014
 Runs of empty strings (header_runs)         35,585    43,263    45,031
 Empty strings in every segment but the      68,001    44,354    35,733
 last, then one string (empty_run)
+The same, two-byte headers at odd bytes     68,065    44,157    35,426
+(empty_odd)
+The same, two-byte headers at even bytes    68,031    44,111    35,258
+(empty_even)
 Staggered short strings (header_stagger)    68,077    51,686    53,702
 Empty strings with a two-byte header        70,757    47,951    38,941
 across each eight bytes, then one string
