@@ -121,6 +121,13 @@ Ports                                               Mode    External   Clock
 In shift and capture the period is 10 ns and the same budgets apply to a
 10 ns cycle (see the mode constraints delivered with the views).
 
+``tdo`` changes after the falling edge of ``tck``, as IEEE 1149.1 requires,
+and the budget still counts to the next rising edge. The block therefore has
+5% of the ``tck`` period from the falling edge to ``tdo`` (1,000 ps, and
+500 ps in shift and capture). A ``scan_in`` whose chain starts with
+falling-edge elements is sampled at the falling edge, so the block has the
+same 5% from its 45% input delay to that edge.
+
 Test
 ----
 
@@ -129,7 +136,10 @@ Test
   held at 1 during scan shift and capture. The chain order is delivered as a
   hand-off file. Each chain holds 1,063 or 1,064 flops in run R6 (152 lockup latches in all), and the data
   inverts at every flop (the scan flops shift from ``QN``) but not at the
-  lockup latches. The scan ports are placed along the south edge where each
+  lockup latches. The TAP flops that load on the falling edge of ``tck``
+  (the instruction register, the MBIST control register and the ``tdo``
+  flop) stand at the head of their chain, and the chain file gives each
+  element's edge. The scan ports are placed along the south edge where each
   chain ends, so their positions come from the LEF abstract, not from a
   fixed pitch.
 * Shift: drive ``tck`` with ``clk``'s waveform (10 ns, same edges), since

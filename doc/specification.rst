@@ -895,6 +895,12 @@ one on another branch takes no lockup latch, because it already launches
 half a period before the next rising edge. A latch there would open on that
 rising edge and pass the new bit at once.
 
+In shift a falling-edge element samples ``scan_en``, and at the head of a
+chain its ``scan_in``, at the falling edge. Of their 45% input delay the
+block then keeps 5% of the period, less the time by which the ``tck`` tree
+reaches the element before the ``clk`` registers' mean arrival, from which
+the budget counts.
+
 The chains are cut into sixteen strips of equal flop count from west to east,
 and each chain runs up its strip and back down in bands, grouped by clock
 branch within a band. A lockup latch (``DLLx1``) takes the launching flop's

@@ -36,15 +36,19 @@ if {$spef_file ne ""} {
   estimate_parasitics -placement
 }
 
-# Gated branch of a clock net, found by walking up the tree to its clock gate
+# Gated branch of a clock net, found by walking up the tree to its clock gate. inverted_of_net
+# records whether the net carries its clock inverted below the gate or port (synthesis allows
+# a clock inverter only between a port and flop clock pins).
 set branch_of_net [dict create]
+set inverted_of_net [dict create]
 proc net_branch {net} {
-  global branch_of_net
+  global branch_of_net inverted_of_net
   set name [$net getName]
   if {[dict exists $branch_of_net $name]} {
     return [dict get $branch_of_net $name]
   }
   set branch ""
+  set inverted 0
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -66,10 +70,12 @@ proc net_branch {net} {
       set input [$inst findITerm A]
       if {$input ne "NULL" && [$input getNet] ne "NULL"} {
         set branch [net_branch [$input getNet]]
+        set inverted [expr {[dict get $inverted_of_net [[$input getNet] getName]] != [regexp {^(INV|CKINV)} $master_name]}]
       }
     }
   }
   dict set branch_of_net $name $branch
+  dict set inverted_of_net $name $inverted
   return $branch
 }
 
@@ -152,6 +158,11 @@ foreach pin [get_pins -hierarchical {*/CLK */clk}] {
   set branch ""
   if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
     set branch [net_branch [$iterm getNet]]
+
+    # A sink on the inverted clock takes its rising edge from the port's falling edge
+    if {[dict get $inverted_of_net [[$iterm getNet] getName]]} {
+      set arrival [expr {$arrival - [sta::time_sta_ui [[lindex $clocks 0] time fall]]}]
+    }
   }
   if {$branch eq ""} {
     puts "check_clock: no clock branch found for [get_full_name $pin]"

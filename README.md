@@ -129,7 +129,7 @@ The tools are those of this machine: `signoff` (the project's sign-off),
 | `make CLK_PERIOD_PS=1000 ...` | The flow implements `clk` at 952 ps (the 1.05 GHz grade) unless told otherwise; the period enters every stage's input hash |
 | `make bench-lanes` | The bench at one and three lanes (`LANES_LIST`), with vector sets made by the model for each count; not part of `make test` |
 | `make check-floorplan`, `make check-chains` | Hold the globally placed design to the floorplan, scan and chain targets |
-| `make mode-timing` | Setup slack of each mode on the placed database |
+| `make mode-timing` | Setup slack of each mode on the placed database, and the worst setup and hold slack into and out of the flops on the falling edge of `tck` |
 | `scripts/grade_paths.tcl`, `scripts/grade_paths.py` | Failing endpoints of a mode at a corner by class, and what binds the worst paths (run M1); not part of `make signoff` |
 | `python3 model/make_cases.py` | Writes the bench's vector sets into `tests/cases/` from the reference model |
 
