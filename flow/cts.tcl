@@ -746,6 +746,38 @@ for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
 }
 
+# Delay the falling-edge branch of tck with tree buffers ahead of tck_inverter, up to
+# falling_lead ps before clk's register mean. In shift those flops sample scan_en, and a
+# chain's scan_in, at the falling edge, against input delays counted from clk's mean
+# arrival, while the tck tree reaches its flops about 320 ps before clk's. Each buffer
+# taken costs as much of tdo's 500 ps after the falling edge in shift.
+set falling_lead 150
+set clock_inverter [$block findInst tck_inverter]
+if {$clock_inverter ne "NULL"} {
+  set target [expr {[register_arrival] - $falling_lead}]
+  set inverter_input [$clock_inverter findITerm A]
+  lassign [$clock_inverter getLocation] x y
+  set added 0
+  while {1} {
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins tck_inverter/A] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "cts: tck_inverter has no clock arrival"
+    }
+    if {$arrival >= $target || $added == 16} {
+      break
+    }
+    set buffer [new_clock_buffer falling_delay_buffer $x $y]
+    set source [$inverter_input getNet]
+    $inverter_input disconnect
+    [$buffer findITerm A] connect $source
+    $inverter_input connect [[$buffer findITerm Y] getNet]
+    incr added
+  }
+  puts [format "cts: %d delay buffers ahead of tck_inverter, its clock at %.1f ps against %.1f ps" \
+    $added $arrival $target]
+}
+
 puts "cts: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

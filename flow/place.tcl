@@ -19,6 +19,46 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 repair_design
+
+# Feed the scan muxes of the falling-edge flops from the scan_en port itself, beside the
+# port buffer. In shift they sample scan_en at the falling edge, half a period after the
+# edge that its input delay counts to, which leaves no time for the port buffer and tree.
+set scan_en_port [[$block findBTerm scan_en] getNet]
+set falling_muxes {}
+foreach inst [$block getInsts] {
+  if {![string match DFFASRHQN* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$clock_driver eq "NULL" || ![string match INV* [[[$clock_driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set mux [$block findInst "[$inst getName]_scan_mux"]
+  if {$mux eq "NULL"} {
+    error "place: falling-edge flop [$inst getName] has no scan mux"
+  }
+  lappend falling_muxes $mux
+}
+set scan_en_falling_low [odb::dbNet_create $block scan_en_falling_low]
+set feed_inverter [odb::dbInst_create $block [$db findMaster $scan_inverter_cell] scan_en_falling_inverter]
+[$feed_inverter findITerm A] connect $scan_en_port
+[$feed_inverter findITerm Y] connect $scan_en_falling_low
+set sum_x 0
+set sum_y 0
+foreach mux $falling_muxes {
+  foreach {pin net} [list B2 $scan_en_port A2 $scan_en_falling_low] {
+    [$mux findITerm $pin] disconnect
+    [$mux findITerm $pin] connect $net
+  }
+  lassign [$mux getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+if {[llength $falling_muxes]} {
+  $feed_inverter setLocation [expr {$sum_x / [llength $falling_muxes]}] [expr {$sum_y / [llength $falling_muxes]}]
+  $feed_inverter setPlacementStatus PLACED
+}
+puts "place: [llength $falling_muxes] falling-edge scan muxes fed from the scan_en port"
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup at SS, then legalize
