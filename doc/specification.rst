@@ -977,9 +977,20 @@ rising edge and pass the new bit at once.
 
 In shift a falling-edge element samples ``scan_en``, and at the head of a
 chain its ``scan_in``, at the falling edge. Of their 45% input delay the
-block then keeps 5% of the period, less the time by which the ``tck`` tree
-reaches the element before the ``clk`` registers' mean arrival, from which
-the budget counts.
+block then keeps 5% of the period (500 ps), less the time by which the
+element's clock comes before the ``clk`` registers' mean arrival, from which
+the budget counts. The ``tck`` tree reaches its flops about 320 ps before
+that mean, which left ``scan_en`` 518 ps late at the tree stage of a trial
+build. Two measures close it:
+
+* The scan muxes of the falling-edge flops take ``scan_en`` from the port
+  itself, ahead of its port buffer and tree, and their inverted select from
+  an inverter of their own (``scan_en_falling_inverter``), placed among
+  them.
+* The tree stage puts tree buffers ahead of ``tck_inverter`` until its input
+  is clocked 150 ps before the ``clk`` registers' mean. Each buffer costs as
+  much of the 500 ps that ``tdo`` has after the falling edge in shift, so
+  the 150 ps share the window between the two.
 
 The chains are cut into sixteen strips of equal flop count from west to east,
 and each chain runs up its strip and back down in bands, grouped by clock

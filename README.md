@@ -29,6 +29,13 @@ FF, 89.63 mW and drop 1.796%, with the port registers 47.86 ps from their
 mean at SS against 47.6 ps (nine of ingest's 1,155). Both verdicts are
 SIGNOFF FAIL; the views are now G3's.
 
+The RTL has since been repaired in six places (section RTL freeze, run B9):
+the table build, the packer's port order, an empty last beat after 8,192
+bytes, the TAP's `tdo` and update edges, and the MBIST status at `rst_n`.
+The repaired RTL needs a new layout, run R14, which is under way
+(`runs/r14_repair_build.rst`). The figures of the table below are of the
+layouts before the repairs.
+
 ![Layout of the grade build after routing, run G3](runs/g3_route.png)
 
 ## Targets of release 1.2
@@ -53,14 +60,20 @@ and power figure that involves a macro is an estimate.
 | Throughput, build | at least 1,900 lookups per kcycle; at most 80,000 cycles | 1,978; 46,043 | the RTL is unchanged | 1,978; 46,043 | the same |
 | Sign-off verdict | SIGNOFF PASS | PASS (R12, R13) | FAIL: setup at SS | FAIL: `rebuilt` only (the views were R12's) | FAIL: `clocks` (port skew) and `rebuilt` |
 
-The lanes' header reading and the walk's passing of empty strings are newer
-than G3 and not yet in a layout. With them, the bench's builds take at most
-61,016 cycles at two lanes (two_strings), and the workload's build 46,039.
-The longest builds found take 74,951 cycles at one lane, 61,610 at two and
-61,014 at three (specification, Cycle budget).
+On the repaired RTL (`c83af10`, run B9) the bench's builds take at most
+61,016 cycles at two lanes (two_strings), the workload's build 46,039, and
+strings of one segment each leave at 500 per kcycle. The longest builds
+found take 74,951 cycles at one lane, 61,610 at two and 61,014 at three
+(specification, Cycle budget).
 
 ## What is open
 
+- The repaired RTL is not laid out and signed off yet (run R14). Its TAP
+  flops that load on the falling edge of `tck` sample `scan_en` and a
+  chain's `scan_in` half a period after the edge that their 45% input
+  delay counts to; the placement and tree stages give them a direct feed
+  from the port and a later clock (specification, Test), which R14 is the
+  first build to check.
 - Release 1.2 is not signed off. In G3 the grade misses one limit of the
   specification: the
   port registers stand 47.86 ps from their mean at SS against 47.6 ps
@@ -108,11 +121,14 @@ The longest builds found take 74,951 cycles at one lane, 61,610 at two and
   used only in the cycle after its read (design review G-3).
 - The bench assumes two lanes in two places (the rate and the sets that put
   a header on a two-lane cut); at three lanes `one_string`, `long1k` and
-  `ring_reuse` pass (run B7). Nothing checks
+  `ring_reuse` pass (run B7). At one lane strings of one segment each leave
+  at 470 per kcycle, below one every two cycles, because the lane's single
+  pipeline bounds strings that need a lookup; the interface page states
+  that rate for two and three lanes. Nothing checks
   that a build sets the reorder rows to match `LANES` other than the top
   level's own derivation. An empty first sample from random flop values is
   fixed by the same gate as S1-1 but is not covered by a bench run.
-- Three mutants survive the bench (run B8), each explained in
+- Three mutants survive the bench (runs B8 and B9), each explained in
   `runs/releases.md` (What was open at release 1.1): the packer's clock gate
   held open after reset (power only), ingest's `string_pending` reset to 1
   (no port can see it), and the builder's clear-state branch applied in
@@ -177,11 +193,24 @@ Each retry of the ECO's detailed routing adds about 40 minutes.
 
 ## RTL freeze
 
-The RTL is frozen at `aa5a6e9` (release 1.1, reopened from release 1.0 for
-clock gating); the grade keeps it, since every path that M1 found failing
-lies within the 48 ps that the shorter period takes and the recurrence
-stages that bind are logic that repair reaches (specification, the
-1.05 GHz grade). The history of the freezes is in `runs/releases.md`.
+The RTL is frozen at `c83af10`. It reopened from release 1.1's freeze
+(`aa5a6e9`) for six repairs, each with its bench test (run B9,
+`runs/b9_rtl_repairs.rst`):
+
+| Unit | Change | Reason |
+|---|---|---|
+| Lane | A header slot passes every empty string in its 8-byte window, and a token that ends its string reads the headers after it in its own slot | A context in a run of headers held the counting order, and the other contexts, for up to 190,000 build cycles |
+| Builder | The header walk passes a run of empty strings in one step | At one lane the walk's three cycles a header took a build over 80,000 cycles |
+| Packer | A segment read takes the heap port whenever it may issue | Strings of one segment left at 0.43 a cycle, not one every two cycles |
+| Ingest | The error flag is set for a beat past the 256th only when it carries bytes | An 8,192-byte packet with an empty last beat set the error |
+| TAP | `tdo` changes on the falling edge of `tck`, and the instruction and MBIST control registers load on the falling edge in Update-IR and Update-DR | IEEE 1149.1 edges |
+| TAP, MBIST | The TAP copies the fail bits at its synchronised done and reports them two `tck` edges later if done holds | A capture at `rst_n` read done with no pass bit |
+
+The 1.05 GHz grade keeps the rest of release 1.1's RTL, since every path
+that M1 found failing lies within the 48 ps that the shorter period takes
+and the recurrence stages that bind are logic that repair reaches
+(specification, the 1.05 GHz grade). The history of the freezes is in
+`runs/releases.md`.
 
 ## Lanes and size
 
