@@ -16,6 +16,7 @@ Test                 Called from the run             Defect
 ``empty_last_beat``  ``edge_cases``                  Error flag on an empty 257th beat
 ``tap_edges``        ``tap_idle``                    ``tdo`` and update edges of the TAP
 ``status_reset``     ``mbist``                       MBIST status captured at ``rst_n``
+``build_runs``       ``edge_cases``                  Walk over two-byte empty headers
 ===================  ==============================  =====================================
 
 The bench of ``0f3f675`` against the RTL of ``4c38f1d``::
@@ -70,8 +71,20 @@ Results
 Sign-off checks ``lock``, ``design``, ``bench``, ``coverage`` and
 ``mutants`` at ``c83af10`` (the three RTL branches merged) pass: coverage
 100% of lines and 99.5% of branches; 27 of 30 mutants caught overall and
-19 of 20 in control. Its survivors are the three of release 1.1 and one
-in the new walk (the term of a two-byte empty header two bytes back).
+19 of 20 in control. Its survivors were the three of release 1.1 and one
+in the new walk: the term that passes a two-byte empty header at byte 1 of
+the walk's eight bytes, stuck at 0, which only slows the walk. The test
+``build_runs`` (from the run ``edge_cases``) now holds two full samples of
+eight-byte groups of empty strings, with the two-byte headers at odd and at
+even bytes (``empty_odd``, ``empty_even``), to the specification's build
+estimate. With the term stuck at 0 by hand::
+
+  test build_runs: error at cycle 50382: build of set empty_odd took 49510 cycles, estimate 45763
+
+In a run of ``.ci/run`` on a clean clone of ``a539a94`` (``make test``, the same
+RTL) the checks pass with 28 of 30 mutants caught overall and 19 of 20 in
+control; the survivors are the three of release 1.1 that the README
+explains.
 
 ===========================================  =========  =========
 Figure, two lanes                            Before     After

@@ -441,3 +441,13 @@ database.
      - 0
      - 52,488 um2 die
      - ``g3_grade_build.rst``
+   * - B9 bench, RTL repairs: six mends, each with a test that fails before it
+     - ``c83af10``
+     - RTL bench, coverage 100% and 99.5%, mutants 27 of 30 and 19 of 20 (28 of 30 at ``a539a94``)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``b9_rtl_repairs.rst``
