@@ -30,3 +30,37 @@ which the input delay counts. With the falling-edge muxes fed from the port
 itself, R14's first placement read +323.5 ps on that path with ideal clocks
 (``scripts/mode_timing.tcl``, mode shift). The tree stage then delays the
 falling-edge branch to 150 ps before ``clk``'s mean.
+
+With the tree built (``cts.odb``, placement parasitics, propagated clocks,
+``scripts/mode_timing.tcl`` with the tree's clocks), the seven flops are
+clocked at 406.7 ps at SS: nine tree buffers bring ``tck_inverter``'s input
+to 304.2 ps against the stage's target of 299.9 ps, and the inverter with
+its net adds 102 ps. The target is measured at the inverter's input, so the
+flops stand about 100 ps later than the 150 ps lead intends, and ``tdo``
+keeps less of the window than ``scan_en``::
+
+  mode shift    tck falling edge: setup into 166.6 ps, out of 67.7 ps; hold into 47.4 ps, out of 71.2 ps
+  mode capture  tck falling edge: setup into 4670.7 ps, out of 67.7 ps; hold into 47.4 ps, out of 82.9 ps
+
+The 67.7 ps is ``u_tap.tdo`` to ``tdo`` in shift and capture.
+
+Stages
+------
+
+=============  ========  ===========  ========================================================================================================
+Stage          Time      Peak memory  Result
+=============  ========  ===========  ========================================================================================================
+synthesis      1:06      0.4 GB       96,564 cells, 7 falling-edge flops
+floorplan      3:14      2.5 GB       planned utilization 52.4% (G3: 52.1%)
+global place   13:52     1.4 GB       floorplan and chain checks pass: 50.6% placed, 52.4% with the tree; 16 chains of 1,066 to 1,067, 143 lockup latches
+placement      3:18      2.5 GB       SS +9.9 ps (ideal clocks)
+tree           29:14     2.4 GB       SS +6.6 ps, hold +30.8 ps at SS and +13.1 ps at FF; 53% utilization (``report_design_area``)
+=============  ========  ===========  ========================================================================================================
+
+The floorplan stage's drop estimate first stopped on the repaired netlist
+(``PSM-0069``): spreading 96,585 instances over the rows left the last ones
+past the last row. The spread now leaves the widest cell's width free at
+the end of each row. Seen to fail on a bad input: the same code on R14's
+floorplan database with all but 100 rows removed stops with "the cells do
+not fit the rows for the drop estimate (spread 0.66)"; on the full rows it
+gives a spread of 2.73.
