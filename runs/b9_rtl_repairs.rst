@@ -109,3 +109,11 @@ Not checked here: gate simulation, timing and area, which need the layout
 below one string every two cycles, because the lane's single pipeline
 bounds strings that need a lookup. The interface page states the rate for
 two and three lanes.
+
+``make bench-lanes`` at ``10f1cb4`` (one and three lanes, sets generated for
+each count): at three lanes every run passes but ``edge_cases``, which stops
+at the set ``sample_headers`` that the generator cannot make for three
+lanes; the ``mbist`` run, which assumed ten macros, now passes at both
+counts. At one lane ``workload`` fails its two-lane rate (995 lookups per
+kcycle), ``long_strings`` the one-segment rate (470 per kcycle) and
+``edge_cases`` stops at the set ``lengths``.

@@ -119,12 +119,15 @@ found take 74,951 cycles at one lane, 61,610 at two and 61,014 at three
 - Gated macros take no clock edge without chip enable, so the fakeram
   model's unknown output on an idle edge no longer checks that read data is
   used only in the cycle after its read (design review G-3).
-- The bench assumes two lanes in two places (the rate and the sets that put
-  a header on a two-lane cut); at three lanes `one_string`, `long1k` and
-  `ring_reuse` pass (run B7). At one lane strings of one segment each leave
-  at 470 per kcycle, below one every two cycles, because the lane's single
-  pipeline bounds strings that need a lookup; the interface page states
-  that rate for two and three lanes. Nothing checks
+- The bench assumes two lanes in two places (the rates and the sets that
+  put a header on a two-lane cut). `make bench-lanes` at `10f1cb4` (run
+  B9): at three lanes every run passes but `edge_cases`, which stops at the
+  set `sample_headers` that the generator cannot make there; at one lane
+  `workload` fails its two-lane rate (995 lookups per kcycle), `long_strings`
+  its rate of one-segment strings (470 per kcycle, below one every two
+  cycles, because the lane's single pipeline bounds strings that need a
+  lookup; the interface page states that rate for two and three lanes), and
+  `edge_cases` stops at the set `lengths`. Nothing checks
   that a build sets the reorder rows to match `LANES` other than the top
   level's own derivation. An empty first sample from random flop values is
   fixed by the same gate as S1-1 but is not covered by a bench run.
