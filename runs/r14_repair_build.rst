@@ -55,6 +55,7 @@ floorplan      3:14      2.5 GB       planned utilization 52.4% (G3: 52.1%)
 global place   13:52     1.4 GB       floorplan and chain checks pass: 50.6% placed, 52.4% with the tree; 16 chains of 1,066 to 1,067, 143 lockup latches
 placement      3:18      2.5 GB       SS +9.9 ps (ideal clocks)
 tree           29:14     2.4 GB       SS +6.6 ps, hold +30.8 ps at SS and +13.1 ps at FF; 53% utilization (``report_design_area``)
+routing        1:49:09   41.3 GB      overflow 0; 0 violations, 0 antenna; extracted SS -3.6 ps (TNS -5.1 ps), FF hold -14.2 ps (TNS -257.7 ps)
 =============  ========  ===========  ========================================================================================================
 
 The floorplan stage's drop estimate first stopped on the repaired netlist
@@ -64,3 +65,17 @@ the end of each row. Seen to fail on a bad input: the same code on R14's
 floorplan database with all but 100 rows removed stops with "the cells do
 not fit the rows for the drop estimate (spread 0.66)"; on the full rows it
 gives a spread of 2.73.
+
+Routing, from the stage's log::
+
+  route: global route, repaired SS setup WNS -7.8 ps, TNS -11.5 ps; hold WNS 28.9 ps, TNS 0.0 ps
+  route: global route, repaired FF setup WNS 143.4 ps, TNS 0.0 ps; hold WNS 10.0 ps, TNS 0.0 ps
+  route: detailed route violations 0
+  route: routed, extracted SS setup WNS -3.6 ps, TNS -5.1 ps; hold WNS 27.8 ps, TNS 0.0 ps
+  route: routed, extracted FF setup WNS 144.3 ps, TNS 0.0 ps; hold WNS -14.2 ps, TNS -257.7 ps
+
+G3 read -3.6 ps at SS and -6.3 ps of hold at FF at the same point; the ECO
+stage repairs both on the routed database. The layout after routing is
+``r14_route.png``.
+
+.. image:: r14_route.png

@@ -451,3 +451,13 @@ database.
      - --
      - --
      - ``b9_rtl_repairs.rst``
+   * - R14 layout of the repaired RTL (ECO, final stage, views and sign-off still to come)
+     - ``fa7ee07``
+     - routed, extracted (before the ECO)
+     - -3.6
+     - -5.1
+     - FF -14.2, SS +27.8
+     - 0
+     - 0
+     - 53% at the tree
+     - ``r14_repair_build.rst``

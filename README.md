@@ -32,11 +32,13 @@ SIGNOFF FAIL; the views are now G3's.
 The RTL has since been repaired in six places (section RTL freeze, run B9):
 the table build, the packer's port order, an empty last beat after 8,192
 bytes, the TAP's `tdo` and update edges, and the MBIST status at `rst_n`.
-The repaired RTL needs a new layout, run R14, which is under way
-(`runs/r14_repair_build.rst`). The figures of the table below are of the
-layouts before the repairs.
+The repaired RTL needs a new layout, run R14 (`runs/r14_repair_build.rst`,
+pictured below after routing): routed with 0 violations, it reads -3.6 ps
+at SS and -14.2 ps of hold at FF before the ECO stage, against -3.6 and
+-6.3 ps in G3. Its ECO, final stage, views and sign-off are still to come.
+The figures of the table below are of the layouts before the repairs.
 
-![Layout of the grade build after routing, run G3](runs/g3_route.png)
+![Layout of the repaired RTL after routing, run R14](runs/r14_route.png)
 
 ## Targets of release 1.2
 
