@@ -990,8 +990,8 @@ build. Two measures close it:
 * The tree stage puts tree buffers ahead of ``tck_inverter`` until its input
   is clocked 150 ps before the ``clk`` registers' mean. Each buffer costs as
   much of the 500 ps that ``tdo`` has after the falling edge in shift. The
-  inverter and its net add about 100 ps more, so the flops stand about
-  50 ps before that mean, and at the tree stage of run R14 ``scan_en``
+  inverter and its net add about 100 ps more, so the flops stand only
+  about 40 ps before that mean, and at the tree stage of run R14 ``scan_en``
   keeps 166.6 ps and ``tdo`` 67.7 ps in shift.
 
 The chains are cut into sixteen strips of equal flop count from west to east,
