@@ -74,8 +74,10 @@ found take 74,951 cycles at one lane, 61,610 at two and 61,014 at three
   flops that load on the falling edge of `tck` sample `scan_en` and a
   chain's `scan_in` half a period after the edge that their 45% input
   delay counts to; the placement and tree stages give them a direct feed
-  from the port and a later clock (specification, Test), which R14 is the
-  first build to check.
+  from the port and a later clock (specification, Test). At R14's tree
+  stage `scan_en` keeps 166.6 ps into them and `tdo` 67.7 ps out of them in
+  shift; the tree stage aims the delay at `tck_inverter`'s input, about
+  100 ps ahead of the flops, so the window is not shared evenly.
 - Release 1.2 is not signed off. In G3 the grade misses one limit of the
   specification: the
   port registers stand 47.86 ps from their mean at SS against 47.6 ps
