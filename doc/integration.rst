@@ -68,24 +68,28 @@ Clocks and resets
   pulses ``clk`` or ``tck`` in a capture cycle, never both.
 
 Clock insertion delay and skew, as seen from the pins of the routed block
-(run R6, SS, late arrivals with the constraints' derates, from
-``scripts/check_clock.tcl`` on the final database and its SPEF):
+(run R14, whose views are delivered, SS, late arrivals with the
+constraints' derates, from ``scripts/check_clock.tcl`` on the final database
+and its SPEF):
 
 =====================  ======  ==========  ==========  ==========
 Sinks                  Count   Earliest    Mean        Latest
 =====================  ======  ==========  ==========  ==========
-``clk``, all           17,127  368.5 ps    394.5 ps    430.1 ps
-``clk``, SRAM pins     10      385.9 ps    416.4 ps    430.1 ps
-``tck``, all           51      91.9 ps     92.6 ps     93.6 ps
+``clk``, all           17,151  366.3 ps    398.0 ps    466.8 ps
+``clk``, SRAM pins     10      380.1 ps    423.0 ps    459.6 ps
+``tck``, all           63      125.2 ps    171.9 ps    393.4 ps
 =====================  ======  ==========  ==========  ==========
 
 The port budgets below count from the clock arrival at a register of the
 block that lies nearest the mean arrival of its clock (the constraints'
 ``-reference_pin``), so a top level that times the block from its Liberty
 model sees the tree's latency in the model's arcs and must not add it
-again. In flat timing the block's hold margin is what its own sign-off
-leaves: +8.1 ps at FF in every mode and +36.9 ps at SS (run R6). The block is closed with at least 5 ps of hold in every
-mode, the margin that flat timing at the chip level takes.
+again. The latest ``tck`` sinks are the seven flops on its falling edge,
+clocked later on purpose (specification, Test). In flat timing the block's
+hold margin is what its own sign-off leaves. Run R14's sign-off is not run
+yet; its final stage reads +0.9 ps at FF and +15.8 ps at SS in the
+functional mode, short of the 5 ps in every mode that the sign-off holds
+and that flat timing at the chip level takes.
 
 Reset order and minimum lengths:
 
@@ -143,7 +147,8 @@ Test
 * Scan: sixteen chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with
   ``scan_en`` high. Every flop of the block is on a chain. ``trst_n`` is
   held at 1 during scan shift and capture. The chain order is delivered as a
-  hand-off file. Each chain holds 1,063 or 1,064 flops in run R6 (152 lockup latches in all), and the data
+  hand-off file. Each chain holds 1,066 or 1,067 flops in run R14 (143
+  lockup latches in all), and the data
   inverts at every flop (the scan flops shift from ``QN``) but not at the
   lockup latches. The TAP flops that load on the falling edge of ``tck``
   (the instruction register, the MBIST control register and the ``tdo``
@@ -164,9 +169,9 @@ Test
   shift out 21 bits until bit 0 (done) reads 1; bits 10:1 give pass and bits
   20:11 fail, one a macro. Then shift ``00`` into MBIST_CTRL: the engine
   leaves reset and clears its memories before it accepts a packet. The
-  netlist simulation of this sequence on the final netlist of run R6 (the
-  same file as R4's and R5's) took 2,860 ``clk`` cycles from run to done,
-  and 3,340 from the select to done (``runs/r6_release.rst``), as on R1's.
+  netlist simulation of this sequence on the final netlist of run R14 took
+  2,860 ``clk`` cycles from run to done, and 3,340 from the select to done
+  (``runs/r14_repair_build.rst``).
 
 Power, bumps and the drop budget
 --------------------------------

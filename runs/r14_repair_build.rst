@@ -56,6 +56,8 @@ global place   13:52     1.4 GB       floorplan and chain checks pass: 50.6% pla
 placement      3:18      2.5 GB       SS +9.9 ps (ideal clocks)
 tree           29:14     2.4 GB       SS +6.6 ps, hold +30.8 ps at SS and +13.1 ps at FF; 53% utilization (``report_design_area``)
 routing        1:49:09   41.3 GB      overflow 0; 0 violations, 0 antenna; extracted SS -3.6 ps (TNS -5.1 ps), FF hold -14.2 ps (TNS -257.7 ps)
+ECO            1:00:01   40.0 GB      first attempt, 56 pins from the access check; 0 violations; extracted SS +3.2 ps, FF hold +6.6 ps
+final          4:14      4.7 GB       SS +2.3 ps, FF hold +0.9 ps (flow's own extraction and timing)
 =============  ========  ===========  ========================================================================================================
 
 The floorplan stage's drop estimate first stopped on the repaired netlist
@@ -79,3 +81,42 @@ stage repairs both on the routed database. The layout after routing is
 ``r14_route.png``.
 
 .. image:: r14_route.png
+
+ECO and final stage::
+
+  eco: detailed route violations 0
+  eco: eco, extracted SS setup WNS 3.2 ps, TNS 0.0 ps; hold WNS 22.2 ps, TNS 0.0 ps
+  eco: eco, extracted FF setup WNS 153.0 ps, TNS 0.0 ps; hold WNS 6.6 ps, TNS 0.0 ps
+  final: threshold swaps: 2 pass(es), 0 cells R to L, 5 cells L to SL; SS setup WNS -3.2 ps before, 2.3 ps after (target 15.0 ps)
+  final: SS setup WNS 2.3 ps, TNS 0.0 ps; hold WNS 15.8 ps, TNS 0.0 ps
+  final: FF setup WNS 144.3 ps, TNS 0.0 ps; hold WNS 0.9 ps, TNS 0.0 ps
+
+By the flow's figures R14 misses the grade's setup margin (+2.3 ps at SS
+against +10 ps) and the hold margin at FF (+0.9 ps against +5 ps), where G3
+read +18.0 and +12.2 ps at the same point. The sign-off runs were not made
+on R14 in this session, so its verdicts are open.
+
+The project's scripts on R14's final database
+---------------------------------------------
+
+Run by hand on ``final.odb``, ``final.spef`` and ``final.v`` while the views
+were written:
+
+==========================  ======  ============================================================
+Script                      Result  Figures
+==========================  ======  ============================================================
+``check_chains.tcl``        pass    16 chains of 1,066 to 1,067 flops, hops up to 24.8 um, 143 lockup latches, 7 falling-edge heads
+``mbist_netlist.sh``        pass    March C- done in 2,860 cycles (3,340 from select); macro 3 alone faulty in the stuck-bit run
+``check_clock.tcl`` at TT   pass    SRAM and SRAM-gate clock pins within 60 ps
+``check_clock.tcl`` at SS   FAIL    ``clk`` all sinks 100.5 ps (366.3 to 466.8) against 95.2, flops alike, lockup latches 100.3 ps; every branch within
+``check_targets.tcl``       FAIL    utilization 53.4% against at most 53% (SLVT 5.0%)
+==========================  ======  ============================================================
+
+``check_clock.tcl`` reports ``tck``'s groups as passing whatever their
+spread, and prints the ``clk`` limit beside them: ``tck``'s flops spread
+268.2 ps (125.2 to 393.4 ps), the latest being the falling-edge branch.
+``check_targets.tcl`` reads that branch 10 ns late (``tck`` 125.2 to
+10,393.4 ps), because it takes the falling edge's time as latency; its
+``tck`` figures are not held to a limit either. Not run on R14:
+``shift_sim.sh``, ``four_state.sh``, the power breakdown, the drop maps and
+both sign-off configurations.

@@ -35,7 +35,8 @@ bytes, the TAP's `tdo` and update edges, and the MBIST status at `rst_n`.
 The repaired RTL needs a new layout, run R14 (`runs/r14_repair_build.rst`,
 pictured below after routing): routed with 0 violations, it reads -3.6 ps
 at SS and -14.2 ps of hold at FF before the ECO stage, against -3.6 and
--6.3 ps in G3. Its ECO, final stage, views and sign-off are still to come.
+-6.3 ps in G3. After its ECO and final stage the flow reads +2.3 ps at SS and +0.9 ps of
+hold at FF; `views/` holds its views, and its sign-off is still to come.
 The figures of the table below are of the layouts before the repairs.
 
 ![Layout of the repaired RTL after routing, run R14](runs/r14_route.png)
@@ -70,7 +71,16 @@ found take 74,951 cycles at one lane, 61,610 at two and 61,014 at three
 
 ## What is open
 
-- The repaired RTL is not laid out and signed off yet (run R14). Its TAP
+- The repaired RTL is laid out (run R14) but not signed off. By the
+  flow's own figures its final database misses the grade's setup margin
+  (+2.3 ps at SS against +10 ps) and the hold margin at FF (+0.9 ps
+  against +5 ps), and the project's scripts on it find the utilization at
+  53.4% and `clk`'s sinks spread over 100.5 ps at SS against 95.2 ps. The
+  sign-off runs on R14, `shift_sim.sh`, `four_state.sh`, the power
+  breakdown and the closing `make signoff` are still to be run.
+  `check_clock.tcl` reports `tck`'s groups as passing whatever their
+  spread, and `check_targets.tcl` reads the falling-edge branch of `tck`
+  10 ns late; neither holds `tck` to a limit. Its TAP
   flops that load on the falling edge of `tck` sample `scan_en` and a
   chain's `scan_in` half a period after the edge that their 45% input
   delay counts to; the placement and tree stages give them a direct feed
@@ -177,8 +187,9 @@ database, cover what the sign-off command does not measure:
 | `scripts/drop_map.py` | Draws each sign-off run's static drop of each rail, labelled, with a colour bar in percent of VDD (`reports/drop_map.png`, `reports/drop_map_1050.png`) |
 
 `views/` holds the LEF abstract and the three Liberty models that
-`make views` wrote in run G3; the sign-off run's `rebuilt` check compares
-them with the ones it finds in the build folder.
+`make views` wrote in run R14, the layout of the repaired RTL; the sign-off
+run's `rebuilt` check compares them with the ones it finds in the build
+folder.
 
 The block is flat, so flat timing across a hierarchy does not apply to it.
 
