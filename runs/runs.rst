@@ -451,13 +451,13 @@ database.
      - --
      - --
      - ``b9_rtl_repairs.rst``
-   * - R14 layout of the repaired RTL (ECO, final stage, views and sign-off still to come)
+   * - R14 layout of the repaired RTL, to views (sign-off not run)
      - ``fa7ee07``
-     - routed, extracted (before the ECO)
-     - -3.6
-     - -5.1
-     - FF -14.2, SS +27.8
+     - final database and views; flow's figures at 0.952 ns
+     - +2.3
+     - 0.0
+     - FF +0.9, SS +15.8
      - 0
      - 0
-     - 53% at the tree
+     - 53.4% (own script)
      - ``r14_repair_build.rst``
