@@ -778,6 +778,9 @@ if {$clock_inverter ne "NULL"} {
     $added $arrival $target]
 }
 
+# The port budgets count from the register that the finished tree puts nearest the mean
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
 puts "cts: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

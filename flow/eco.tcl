@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/route.spef
 }
+read_constraints_on_parasitics
 
 set report $reports/eco_summary.txt
 file delete $report

@@ -31,6 +31,7 @@ if {[catch {tee -variable route_log [list global_route -congestion_iterations 10
 }
 record "global route overflow [total_overflow $route_log]"
 estimate_parasitics -global_routing
+read_constraints_on_parasitics
 record_timing "global route"
 
 # Repair slew, capacitance, setup and hold on the global routes. Run F1 repaired only hold
@@ -61,6 +62,7 @@ tee -variable route_log [list global_route -end_incremental -verbose \
   -congestion_report_file $reports/route_congestion_repaired.rpt]
 record "global route overflow after repair [total_overflow $route_log]"
 estimate_parasitics -global_routing
+read_constraints_on_parasitics
 record_timing "global route, repaired"
 
 # Repair antennas on the global routes. The kit has no diode cell, so jumpers to a higher

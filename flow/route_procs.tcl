@@ -18,6 +18,14 @@ proc open_stage_database {odb} {
   set_dont_use [get_lib_cells $::dont_use_cells]
 }
 
+# The constraints count the port budgets from the register clock pin that arrives nearest the
+# mean, and choose that pin when they are read. A stage reads them again once the parasitics
+# that it times with are in, so that it takes the pin that sign-off, reading the SPEF first,
+# takes on the same wires.
+proc read_constraints_on_parasitics {} {
+  read_sdc constraints/func.sdc
+}
+
 # Lines go to the log with a prefix and to a summary file
 proc set_record_file {file prefix} {
   set ::record_file $file
@@ -87,6 +95,7 @@ proc extract_and_report {stage spef report} {
   foreach corner {SS FF} {
     read_spef -corner $corner $spef
   }
+  read_constraints_on_parasitics
   record_timing "$stage, extracted"
   tee -file $report {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1}
   tee -file $report -append {report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1}

@@ -20,9 +20,10 @@ file mkdir $out
 read_design_views $corner
 read_db $database
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
 source $platform_dir/setRC.tcl
 read_spef $spef_file
+# After the SPEF, so that the port budgets count from the register nearest the mean
+read_sdc constraints/$mode.sdc
 puts "grade_paths: $mode at $corner, clk period $::clk_period ps, $check checks"
 
 set prefix $out/${mode}_${corner}_$check

@@ -6,9 +6,10 @@ set mode $::env(MODE)
 # Read the database and the mode's constraints
 read_design_views SS
 read_db $database
-read_sdc constraints/$mode.sdc
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
+# After the parasitics, so that the port budgets count from the register nearest the mean
+read_sdc constraints/$mode.sdc
 
 # Report the worst path and the totals
 report_checks -path_delay max -group_path_count 1 -digits 1
