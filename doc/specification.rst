@@ -983,10 +983,11 @@ the budget counts. The ``tck`` tree reaches its flops about 320 ps before
 that mean, which left ``scan_en`` 518 ps late at the tree stage of a trial
 build. Two measures close it:
 
-* The scan muxes of the falling-edge flops take ``scan_en`` from the port
-  itself, ahead of its port buffer and tree, and their inverted select from
-  an inverter of their own (``scan_en_falling_inverter``), placed among
-  them.
+* The scan muxes of the falling-edge flops take ``scan_en`` from a buffer
+  of their own beside the port buffer (``scan_en_falling_buffer``), ahead
+  of the port buffer's tree, and their inverted select from an inverter of
+  their own (``scan_en_falling_inverter``), placed among them. The port's
+  net meets buffers only.
 * The tree stage puts tree buffers ahead of ``tck_inverter`` until its input
   is clocked 150 ps before the ``clk`` registers' mean. Each buffer costs as
   much of the 500 ps that ``tdo`` has after the falling edge in shift. The

@@ -70,6 +70,55 @@ set cells_before [cell_footprints $block]
 # From here the global router marks every net that the edits touch
 global_route -start_incremental
 
+# Every input port's net meets buffers only, as the sign-off's electrical check holds. The
+# loads of any other cell on it move to a buffer of their own beside the port's buffer; the
+# clock ports' nets are the trees' and stay as they are.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach pin [$clock sources] {
+    lappend clock_ports [get_full_name $pin]
+  }
+}
+set port_feeds 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $port in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  set buffer_loads {}
+  set other_loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffer_loads $iterm
+    } else {
+      lappend other_loads $iterm
+    }
+  }
+  if {![llength $other_loads]} {
+    continue
+  }
+  if {![llength $buffer_loads]} {
+    error "eco: port $port has no buffer to stand beside"
+  }
+  set feed_net [odb::dbNet_create $block ${port}_feed]
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] ${port}_feed_buffer]
+  [$feed findITerm A] connect $net
+  [$feed findITerm Y] connect $feed_net
+  $feed setLocation {*}[[[lindex $buffer_loads 0] getInst] getLocation]
+  $feed setPlacementStatus PLACED
+  foreach iterm $other_loads {
+    $iterm disconnect
+    $iterm connect $feed_net
+  }
+  puts [format "eco: %d loads of port %s moved to %s" [llength $other_loads] $port [$feed getName]]
+  incr port_feeds
+}
+record "input ports whose other loads moved to a buffer of their own $port_feeds"
+
 # Move each lockup latch that the tree builder left on a trunk net down to the nearest
 # leaf net below that trunk. On a trunk 115 um long, three lockup clock pins saw 215 ps
 # of slew at TT in run F1's sign-off, against 60 ps.

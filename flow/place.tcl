@@ -20,10 +20,26 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 repair_design
 
-# Feed the scan muxes of the falling-edge flops from the scan_en port itself, beside the
-# port buffer. In shift they sample scan_en at the falling edge, half a period after the
-# edge that its input delay counts to, which leaves no time for the port buffer and tree.
+# Feed the scan muxes of the falling-edge flops from a buffer of their own beside the
+# scan_en port buffer, off the port's net. In shift they sample scan_en at the falling edge,
+# half a period after the edge that its input delay counts to, which leaves no time for
+# the port buffer's tree. The port net meets buffers only.
 set scan_en_port [[$block findBTerm scan_en] getNet]
+set port_buffer ""
+foreach iterm [$scan_en_port getITerms] {
+  if {[$iterm isInputSignal]} {
+    set port_buffer [$iterm getInst]
+  }
+}
+if {$port_buffer eq ""} {
+  error "place: the scan_en port has no buffer"
+}
+set scan_en_falling [odb::dbNet_create $block scan_en_falling]
+set feed_buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] scan_en_falling_buffer]
+[$feed_buffer findITerm A] connect $scan_en_port
+[$feed_buffer findITerm Y] connect $scan_en_falling
+$feed_buffer setLocation {*}[$port_buffer getLocation]
+$feed_buffer setPlacementStatus PLACED
 set falling_muxes {}
 foreach inst [$block getInsts] {
   if {![string match DFFASRHQN* [[$inst getMaster] getName]]} {
@@ -41,12 +57,12 @@ foreach inst [$block getInsts] {
 }
 set scan_en_falling_low [odb::dbNet_create $block scan_en_falling_low]
 set feed_inverter [odb::dbInst_create $block [$db findMaster $scan_inverter_cell] scan_en_falling_inverter]
-[$feed_inverter findITerm A] connect $scan_en_port
+[$feed_inverter findITerm A] connect $scan_en_falling
 [$feed_inverter findITerm Y] connect $scan_en_falling_low
 set sum_x 0
 set sum_y 0
 foreach mux $falling_muxes {
-  foreach {pin net} [list B2 $scan_en_port A2 $scan_en_falling_low] {
+  foreach {pin net} [list B2 $scan_en_falling A2 $scan_en_falling_low] {
     [$mux findITerm $pin] disconnect
     [$mux findITerm $pin] connect $net
   }
@@ -58,7 +74,7 @@ if {[llength $falling_muxes]} {
   $feed_inverter setLocation [expr {$sum_x / [llength $falling_muxes]}] [expr {$sum_y / [llength $falling_muxes]}]
   $feed_inverter setPlacementStatus PLACED
 }
-puts "place: [llength $falling_muxes] falling-edge scan muxes fed from the scan_en port"
+puts "place: [llength $falling_muxes] falling-edge scan muxes fed from scan_en_falling_buffer"
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup at SS, then legalize
