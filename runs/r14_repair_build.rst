@@ -117,6 +117,50 @@ spread, and prints the ``clk`` limit beside them: ``tck``'s flops spread
 268.2 ps (125.2 to 393.4 ps), the latest being the falling-edge branch.
 ``check_targets.tcl`` reads that branch 10 ns late (``tck`` 125.2 to
 10,393.4 ps), because it takes the falling edge's time as latency; its
-``tck`` figures are not held to a limit either. Not run on R14:
-``shift_sim.sh``, ``four_state.sh``, the power breakdown, the drop maps and
-both sign-off configurations.
+``tck`` figures are not held to a limit either. Later, by hand on the same
+files: ``shift_sim.sh`` passed (every chain shifts, the falling-edge heads
+included, 217 s) and ``four_state.sh`` passed (61 s). The power breakdown
+was not run on R14.
+
+Sign-off of R14
+---------------
+
+Both configurations ran side by side on R14's database at commit
+``d2cc348`` (flow files as at ``fa7ee07``), seven jobs each, without
+``--record``:
+
+==================  ======================  ======================
+Figure              ``sce`` (1.0 ns)        ``sce_1050`` (0.952 ns)
+==================  ======================  ======================
+Setup               +50.3 ps                **+2.3 ps** (goal +10)
+Hold                **+1.0 ps** (goal +5)   **+1.0 ps** (goal +5)
+``power_mw``        85.83                   90.07
+Drop, VDD and VSS   1.93%, --               **2.02%** (goal 2.0), 1.47%
+Port registers      --                      34.9 ps at SS (47.6)
+Clock slew, TT      --                      57.9 ps (60)
+==================  ======================  ======================
+
+Both verdicts are SIGNOFF FAIL. Besides the goals above, both fail
+``electrical`` (``port_buffers``: the ``scan_en`` port's net meets the
+seven falling-edge scan muxes and their inverter with no buffer between,
+as the placement stage wired them), ``rebuilt`` and ``clocks`` only through
+stale ``signoff/pending`` rows (R14's views are the committed ones, and the
+port registers now stand within the grade's limit), and ``record``
+(``runs/signoff.csv`` holds G3's figures and not the new bench figures).
+
+The setup and hold misses are port paths. The worst setup path runs from
+``u_sync_bist_select.q`` through the output gating to ``m_axis_tuser[0]``,
+the worst hold path from ``s_axis_tkeep[28]`` into
+``u_ingest.entry_bytes[1][0]``. Both count from the register clock pin
+that arrives nearest the mean, which the constraints choose when they are
+read. The ECO stage read them before the SPEF, took
+``u_builder.walk_high[5]`` and repaired against it; read after the SPEF,
+as the final stage and the sign-off read them, they take
+``g_lane[1].u_lane.front_data[2][63]``. On the ECO's database and SPEF the
+first reading gives +3.2 ps at SS and +6.6 ps of hold at FF, the second
+-3.2 ps and +0.9 ps. Run R15 repeats the ECO with both causes mended.
+
+The drop peak is local: two ``BUFx12`` clock buffers of lane 0's tree
+(``clkbuf_5_14_0`` and ``clkbuf_5_15_0``) stand on the rail at y = 122.85 um,
+x = 92.7 um, at the west end of a row segment beside a macro, and read
+2.02% there; more than 5 um from that point the map reads at most 1.54%.
