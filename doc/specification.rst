@@ -811,7 +811,13 @@ moves a unit gate up its tree while its port registers, in the tree stage's
 own estimate, come more than 35 ps after the mean (R12: 39.8 ps at SS after
 extraction, against 50 at 1.0 ns). The paths from ``s_axis_tvalid`` to
 ingest's gate and from ``m_axis_tready`` into the packer, and from the MBIST
-select to the output ports, are repaired at 0.952 ns.
+select to the output ports, are repaired at 0.952 ns. The select's paths
+through the output gating to ``m_axis_*`` keep about 390 ps of logic at SS
+on cells that sizing cannot make faster, so the ECO stage clocks a register
+that launches a path to an output port short of its 20 ps margin one tree
+level earlier, from its leaf buffer's input net, while that net arrives no
+more than 2.5% of the period before the register from which the port
+budgets count. The hold repair that follows mends the paths it shortens.
 
 Clock arrivals
 ~~~~~~~~~~~~~~

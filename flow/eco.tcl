@@ -119,6 +119,59 @@ foreach bterm [$block getBTerms] {
 }
 record "input ports whose other loads moved to a buffer of their own $port_feeds"
 
+# Registers that launch a path to an output port with less setup slack than the margin take
+# their clock from the input net of their leaf buffer, one tree level earlier, as long as
+# that net's arrival stays within half the port window (5% of the period) of the register
+# that the constraints count the port budgets from. The paths from the synchronised MBIST
+# select through the output gating to m_axis_* run 390 ps of logic at SS, on cells that the
+# repair cannot size up further. The hold repair below mends the paths that this shortens.
+proc output_launch_skew {margin_ps window_ps} {
+  # The same choice as the constraints' port budgets, on the present parasitics
+  set reference [dict get [at_mean_arrival clk] -reference_pin]
+  set reference_arrival [get_property $reference arrival_max_rise]
+  # Read every path first: an edit of the netlist frees the path ends
+  set candidates [dict create]
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $margin_ps] {
+    set cell [get_cells -of_objects [get_property $path_end startpoint]]
+    set cell_name [get_full_name $cell]
+    if {![dict exists $candidates $cell_name]} {
+      dict set candidates $cell_name [list $cell [get_property $path_end slack] \
+        [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+  set moved 0
+  dict for {cell_name entry} $candidates {
+    lassign $entry cell slack endpoint
+    set inst [sta::sta_to_db_inst $cell]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      continue
+    }
+    set leaf_net [$clock_pin getNet]
+    set driver [$leaf_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts "output_launch_skew: $cell_name kept, its clock net has no buffer driver"
+      continue
+    }
+    set feed_net [[[$driver getInst] findITerm A] getNet]
+    set feed_arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
+    set before [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] arrival_max_rise]
+    if {$feed_arrival < $reference_arrival - $window_ps / 2} {
+      puts [format "output_launch_skew: %s kept, its leaf buffer's input at %.1f ps against the reference's %.1f ps" \
+        $cell_name $feed_arrival $reference_arrival]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $feed_net
+    incr moved
+    puts [format "output_launch_skew: %s (%.1f ps to %s) clocked from %s instead of %s: %.1f ps, its feed %.1f ps, the reference %.1f ps" \
+      $cell_name $slack $endpoint [$feed_net getName] [$leaf_net getName] $before $feed_arrival $reference_arrival]
+  }
+  return $moved
+}
+record "output launch registers clocked one tree level earlier [output_launch_skew $setup_margin [expr {0.05 * $::clk_period}]]"
+
 # Move each lockup latch that the tree builder left on a trunk net down to the nearest
 # leaf net below that trunk. On a trunk 115 um long, three lockup clock pins saw 215 ps
 # of slew at TT in run F1's sign-off, against 60 ps.
