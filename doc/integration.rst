@@ -68,7 +68,7 @@ Clocks and resets
   pulses ``clk`` or ``tck`` in a capture cycle, never both.
 
 Clock insertion delay and skew, as seen from the pins of the routed block
-(run R14, whose views are delivered, SS, late arrivals with the
+(run R15, whose views are delivered, SS, late arrivals with the
 constraints' derates, from ``scripts/check_clock.tcl`` on the final database
 and its SPEF):
 
@@ -86,10 +86,9 @@ block that lies nearest the mean arrival of its clock (the constraints'
 model sees the tree's latency in the model's arcs and must not add it
 again. The latest ``tck`` sinks are the seven flops on its falling edge,
 clocked later on purpose (specification, Test). In flat timing the block's
-hold margin is what its own sign-off leaves. Run R14's sign-off is not run
-yet; its final stage reads +0.9 ps at FF and +15.8 ps at SS in the
-functional mode, short of the 5 ps in every mode that the sign-off holds
-and that flat timing at the chip level takes.
+hold margin is what its own sign-off leaves: in run R15's sign-off
++6.5 ps at FF and +22.0 ps at SS, the same in every mode, against the 5 ps
+that the sign-off holds and that flat timing at the chip level takes.
 
 Reset order and minimum lengths:
 
@@ -147,7 +146,7 @@ Test
 * Scan: sixteen chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with
   ``scan_en`` high. Every flop of the block is on a chain. ``trst_n`` is
   held at 1 during scan shift and capture. The chain order is delivered as a
-  hand-off file. Each chain holds 1,066 or 1,067 flops in run R14 (143
+  hand-off file. Each chain holds 1,066 or 1,067 flops in run R15 (143
   lockup latches in all), and the data
   inverts at every flop (the scan flops shift from ``QN``) but not at the
   lockup latches. The TAP flops that load on the falling edge of ``tck``
@@ -169,9 +168,9 @@ Test
   shift out 21 bits until bit 0 (done) reads 1; bits 10:1 give pass and bits
   20:11 fail, one a macro. Then shift ``00`` into MBIST_CTRL: the engine
   leaves reset and clears its memories before it accepts a packet. The
-  netlist simulation of this sequence on the final netlist of run R14 took
+  netlist simulation of this sequence on the final netlist of run R15 took
   2,860 ``clk`` cycles from run to done, and 3,340 from the select to done
-  (``runs/r14_repair_build.rst``).
+  (``runs/r15_eco_repair.rst``).
 
 Power, bumps and the drop budget
 --------------------------------

@@ -451,13 +451,23 @@ database.
      - --
      - --
      - ``b9_rtl_repairs.rst``
-   * - R14 layout of the repaired RTL, to views (sign-off not run)
+   * - R14 layout of the repaired RTL; sign-off FAIL in both configurations (``electrical``: ``scan_en``; hold; the grade's setup and drop)
      - ``fa7ee07``
-     - final database and views; flow's figures at 0.952 ns
+     - sign-off at ``d2cc348``; figures of the grade's run at 0.952 ns
      - +2.3
      - 0.0
-     - FF +0.9, SS +15.8
+     - FF +1.0, SS +15.8 (flow)
      - 0
      - 0
      - 53.4% (own script)
      - ``r14_repair_build.rst``
+   * - R15 R14's routed database with the mended ECO; 1.0 GHz SIGNOFF PASS, the grade FAIL on setup and drop goals
+     - ``a73a77d``
+     - sign-off at ``2cbf622`` with ``--record``; figures of the grade's run at 0.952 ns
+     - +2.35 (+50.4 at 1.0 ns)
+     - 0.0
+     - FF +6.5, SS +22.0
+     - 0
+     - 0
+     - 53.4% (own script)
+     - ``r15_eco_repair.rst``

@@ -26,18 +26,25 @@ signs the 1.0 GHz configuration off in every check but `rebuilt` (setup
 +66.7 ps, hold +12.2 ps, 85.41 mW, drop 1.711%), and the grade in every
 check but `rebuilt` and `clocks`: setup +18.7 ps at SS, hold +12.2 ps at
 FF, 89.63 mW and drop 1.796%, with the port registers 47.86 ps from their
-mean at SS against 47.6 ps (nine of ingest's 1,155). Both verdicts are
-SIGNOFF FAIL; the views are now G3's.
+mean at SS against 47.6 ps (nine of ingest's 1,155). Both verdicts were
+SIGNOFF FAIL.
 
 The RTL has since been repaired in six places (section RTL freeze, run B9):
 the table build, the packer's port order, an empty last beat after 8,192
 bytes, the TAP's `tdo` and update edges, and the MBIST status at `rst_n`.
-The repaired RTL needs a new layout, run R14 (`runs/r14_repair_build.rst`,
-pictured below after routing): routed with 0 violations, it reads -3.6 ps
-at SS and -14.2 ps of hold at FF before the ECO stage, against -3.6 and
--6.3 ps in G3. After its ECO and final stage the flow reads +2.3 ps at SS and +0.9 ps of
-hold at FF; `views/` holds its views, and its sign-off is still to come.
-The figures of the table below are of the layouts before the repairs.
+The repaired RTL needs a new layout. Run R14 (`runs/r14_repair_build.rst`,
+pictured below after routing) laid it out; its sign-off failed
+`electrical` in both configurations (the `scan_en` port met the
+falling-edge scan muxes with no buffer) and the hold goal (+1.0 ps), and
+the grade's setup and drop goals. Run R15 (`runs/r15_eco_repair.rst`)
+keeps R14's database up to routing and runs the mended ECO, final, GDS and
+view stages of `a73a77d`. On R15 the 1.0 GHz configuration reads
+**SIGNOFF PASS** (setup +50.4 ps, hold +6.5 ps at FF, 85.83 mW, drop
+1.93%), and the grade SIGNOFF FAIL on two goals: setup +2.35 ps at SS
+against +10 ps, and drop 2.023% on VDD against 2.0%. `views/` holds R15's
+views. R15 is not a `make signoff` from an empty build folder: its stages
+up to routing ran with the flow of `fa7ee07`, and the closing build of the
+present flow is still to come.
 
 ![Layout of the repaired RTL after routing, run R14](runs/r14_route.png)
 
@@ -46,22 +53,23 @@ The figures of the table below are of the layouts before the repairs.
 Bars are the specification's limits and the project's goals in
 `signoff/sce.toml` and `signoff/sce_1050.toml`. Release 1.1 (R12) is the
 signed-off database at 1.0 ns; M1 is the same database at 0.952 ns; G3 is
-the grade build, signed off in both configurations (figures of the
-sign-off runs, but for the SRAM clock pins, which are the project's own
-script's). The SRAM views are typical-only fakeram models, so every timing
+the grade build of release 1.1's RTL, and R15 the layout of the repaired
+RTL, each signed off in both configurations (figures of the sign-off runs,
+but for the SRAM clock pins and the utilization, which are the project's
+own scripts'). The SRAM views are typical-only fakeram models, so every timing
 and power figure that involves a macro is an estimate.
 
-| Target | Bar | Release 1.1 at 1.0 ns (R12) | R12 at 0.952 ns (M1) | Grade build at 1.0 ns (G3) | Grade build at 0.952 ns (G3) |
-|---|---|---|---|---|---|
-| Setup at SS, func and mbist, 5% OCV, 30 ps uncertainty | at least +10 ps | +21.9 ps | -26.1 ps (357 endpoints) | +66.7 ps | +18.7 ps |
-| Hold at SS and FF, every mode | at least +5 ps | +10.4 ps at FF | +10.4 ps at FF | +12.2 ps at FF | +12.2 ps at FF |
-| `power_mw` in the encode window, TT | at most 87.4 (1.0 GHz); at most 91.8 (1.05 GHz, Liberty part 57.2 mW) | 84.99 (Liberty 51.99) | 89.19 (Liberty 54.54) | 85.41 (Liberty 52.41) | 89.63 (Liberty 54.98) |
-| Static drop, VDD and VSS | at most 2.0% | 1.423%, 1.473% | 1.493%, 1.547% | 1.711%, 1.488% | 1.796%, 1.563% |
-| Register clock slew at TT; port registers from the mean, every corner | 60 ps; 50 ps (1.0 GHz), 47.6 ps (1.05 GHz) | 54.8 ps; 39.8 ps | 54.8 ps; 39.8 ps | 45.8 ps; 47.86 ps at SS | 45.8 ps; **47.86 ps at SS, over** (35.4 at TT, 28.6 at FF) |
-| SRAM and SRAM-gate clock pins at TT (own script) | at most 60 ps | 19.8 to 165.1 ps (four gates over) | the same | 8.5 to 21.7 ps (20 pins) | the same |
-| Outline | die 52,488 um2, utilization at most 53%, pins on their release 1.1 edges, M7 reservation unchanged | 52,488 um2, 52.8% | -- | 52,488 um2, **53.1%, over** (own script) | the same |
-| Throughput, build | at least 1,900 lookups per kcycle; at most 80,000 cycles | 1,978; 46,043 | the RTL is unchanged | 1,978; 46,043 | the same |
-| Sign-off verdict | SIGNOFF PASS | PASS (R12, R13) | FAIL: setup at SS | FAIL: `rebuilt` only (the views were R12's) | FAIL: `clocks` (port skew) and `rebuilt` |
+| Target | Bar | Release 1.1 at 1.0 ns (R12) | R12 at 0.952 ns (M1) | Grade build at 1.0 ns (G3) | Grade build at 0.952 ns (G3) | Repaired RTL at 1.0 ns (R15) | Repaired RTL at 0.952 ns (R15) |
+|---|---|---|---|---|---|---|---|
+| Setup at SS, func and mbist, 5% OCV, 30 ps uncertainty | at least +10 ps | +21.9 ps | -26.1 ps (357 endpoints) | +66.7 ps | +18.7 ps | +50.4 ps | **+2.35 ps, under** |
+| Hold at SS and FF, every mode | at least +5 ps | +10.4 ps at FF | +10.4 ps at FF | +12.2 ps at FF | +12.2 ps at FF | +6.5 ps at FF | +6.5 ps at FF |
+| `power_mw` in the encode window, TT | at most 87.4 (1.0 GHz); at most 91.8 (1.05 GHz, Liberty part 57.2 mW) | 84.99 (Liberty 51.99) | 89.19 (Liberty 54.54) | 85.41 (Liberty 52.41) | 89.63 (Liberty 54.98) | 85.83 (Liberty 52.25) | 90.07 (Liberty 54.81) |
+| Static drop, VDD and VSS | at most 2.0% | 1.423%, 1.473% | 1.493%, 1.547% | 1.711%, 1.488% | 1.796%, 1.563% | 1.927%, 1.401% | **2.023%, over**, 1.47% |
+| Register clock slew at TT; port registers from the mean, every corner | 60 ps; 50 ps (1.0 GHz), 47.6 ps (1.05 GHz) | 54.8 ps; 39.8 ps | 54.8 ps; 39.8 ps | 45.8 ps; 47.86 ps at SS | 45.8 ps; **47.86 ps at SS, over** (35.4 at TT, 28.6 at FF) | 57.9 ps; 34.9 ps at SS | 57.9 ps; 34.9 ps at SS |
+| SRAM and SRAM-gate clock pins at TT (own script) | at most 60 ps | 19.8 to 165.1 ps (four gates over) | the same | 8.5 to 21.7 ps (20 pins) | the same | 8.5 to 21.5 ps (20 pins) | the same |
+| Outline | die 52,488 um2, utilization at most 53%, pins on their release 1.1 edges, M7 reservation unchanged | 52,488 um2, 52.8% | -- | 52,488 um2, **53.1%, over** (own script) | the same | 52,488 um2, **53.4%, over** (own script) | the same |
+| Throughput, build | at least 1,900 lookups per kcycle; at most 80,000 cycles | 1,978; 46,043 | the RTL is unchanged | 1,978; 46,043 | the same | 1,981; 46,039 | the same |
+| Sign-off verdict | SIGNOFF PASS | PASS (R12, R13) | FAIL: setup at SS | FAIL: `rebuilt` only (the views were R12's) | FAIL: `clocks` (port skew) and `rebuilt` | **PASS** | FAIL: `goals` (setup, drop) |
 
 On the repaired RTL (`c83af10`, run B9) the bench's builds take at most
 61,016 cycles at two lanes (two_strings), the workload's build 46,039, and
@@ -71,49 +79,56 @@ found take 74,951 cycles at one lane, 61,610 at two and 61,014 at three
 
 ## What is open
 
-- The repaired RTL is laid out (run R14) but not signed off. By the
-  flow's own figures its final database misses the grade's setup margin
-  (+2.3 ps at SS against +10 ps) and the hold margin at FF (+0.9 ps
-  against +5 ps), and the project's scripts on it find the utilization at
-  53.4% and `clk`'s sinks spread over 100.5 ps at SS against 95.2 ps. The
-  sign-off runs on R14, `shift_sim.sh`, `four_state.sh`, the power
-  breakdown and the closing `make signoff` are still to be run.
+- The repaired RTL is signed off at 1.0 GHz on run R15, but not at the
+  grade, and not from a clean build. Two goals of `signoff/sce_1050.toml`
+  miss on R15 and stand in `signoff/pending`:
+  - Setup +2.35 ps at SS against +10 ps. The worst paths run from
+    `u_sync_bist_select.q` through the output gating to `m_axis_tuser[0]`,
+    `m_axis_tvalid` and `m_axis_tlast`: 393 ps of logic that the ECO's
+    repair left as it was, launched by a register clocked 32 ps after the
+    port budgets' reference. The ECO stage now clocks such a register one
+    tree level earlier (`output_launch_skew`, `6037a59`); on R15's
+    database, by STA alone, that gives the worst output path +61.2 ps and
+    its scan path -17.8 ps of hold at FF for the hold repair to mend. It
+    has not run in an ECO stage yet.
+  - Static drop 2.023% on VDD at 1.05 GHz against 2.0% (1.927% at
+    1.0 GHz). The peak is local: two `BUFx12` clock buffers of lane 0's
+    tree stand at the west end of a rail segment beside lane 0's hash-table
+    macro, 4.5 um of M1 and M2 rail from the nearest via to the M5 straps;
+    more than 5 um from there the map reads at most 1.54%. No flow change
+    is chosen for it yet (a via to the straps near each rail end beside a
+    macro, or tree buffers kept off such ends).
+
+  R15's stages up to routing ran with the flow of `fa7ee07`. Since then the
+  tree and routing stages read the constraints again after their
+  parasitics, placement feeds the falling-edge scan muxes from
+  `scan_en_falling_buffer`, and the ECO moves the clock of short output
+  launch registers. The closing `make signoff` of the present flow, a full
+  build of about 6 h, is next.
+- Two of the project's own checks fail on R15's final database and are
+  listed in `signoff/pending`: the utilization is 53.4% of the core
+  against 52% within 1 point (the floorplan check plans 52.4%; the tree,
+  routing and ECO repairs add the rest), and `check_clock.tcl` at SS finds
+  `clk`'s flops spread over 100.5 ps (366.3 ps in lane 1 to 466.8 ps in
+  the builder) against 95.2 ps, while every branch keeps within it.
   `check_clock.tcl` reports `tck`'s groups as passing whatever their
   spread, and `check_targets.tcl` reads the falling-edge branch of `tck`
-  10 ns late; neither holds `tck` to a limit. Its TAP
-  flops that load on the falling edge of `tck` sample `scan_en` and a
-  chain's `scan_in` half a period after the edge that their 45% input
-  delay counts to; the placement and tree stages give them a direct feed
-  from the port and a later clock (specification, Test). At R14's tree
-  stage `scan_en` keeps 166.6 ps into them and `tdo` 67.7 ps out of them in
-  shift; the tree stage aims the delay at `tck_inverter`'s input, about
-  100 ps ahead of the flops, so the window is not shared evenly.
-- Release 1.2 is not signed off. In G3 the grade misses one limit of the
-  specification: the
-  port registers stand 47.86 ps from their mean at SS against 47.6 ps
-  (nine of ingest's 1,155; 35.4 ps at TT and 28.6 ps at FF), in func and
-  mbist. The nine hang on one leaf buffer, `clkbuf_leaf_43_clk_ingest`, at
-  the die's west edge beside the stream input pins; the tree stage's move
-  of late, far leaves fed it, with five other leaves, from one new buffer
-  at their centre (`clock_far_buffer_13`), 95 um away. Next: the tree stage
-  measures each port register's offset itself with margin (design review
-  K4) and takes that leaf's clock from an earlier point; splitting the far
-  leaves over buffers of their own was tried at the tree stage and made
-  the furthest port register later (+51.1 ps against +49.1 ps in the
-  stage's estimate; run G3's record). Both configurations also fail `rebuilt`, as planned
-  (design review K3): `views/` held release 1.1's views and now holds G3's,
-  which the closing `make signoff` compares with its own. The fix and the
-  closing run are next; each is a full build of about 5 h 45 min.
-- Two of the project's own checks fail on G3's final database: the
-  utilization is 53.1% of the core against at most 53% (the floorplan
-  check plans 52.1%; the routing and ECO repairs add the rest), and
-  `check_clock.tcl` at SS finds `clk`'s sinks as a whole spread over
-  110.4 ps (370.8 to 481.3 ps) against 95.2 ps, because the tree stage
-  clocks macros up to 60 ps off the registers' mean by design (their
-  setup budget from both sides) while the check holds every sink,
-  macros too, within 10% of the period; the flops alone spread 89.3 ps
-  and every branch passes. The plan and the check disagree, and neither
-  is changed yet.
+  10 ns late; neither holds `tck` to a limit.
+- The TAP flops that load on the falling edge of `tck` sample `scan_en`
+  and a chain's `scan_in` half a period after the edge that their 45%
+  input delay counts to; placement feeds their scan muxes from a buffer
+  of their own beside the `scan_en` port buffer, and the tree stage gives
+  them a later clock (specification, Test). At R14's tree stage `scan_en`
+  kept 166.6 ps into them and `tdo` 67.7 ps out of them in shift; at the
+  tree stage of a trial with the present placement (R14's global placement,
+  commit `a73a77d`) 200.8 ps and 69.2 ps. The tree stage aims the delay at
+  `tck_inverter`'s input, about 100 ps ahead of the flops, so the window is
+  not shared evenly.
+- Release 1.2 (release 1.1's RTL at the grade) was not signed off: in G3
+  the port registers stood 47.86 ps from their mean at SS against 47.6 ps
+  (nine of ingest's 1,155, on one leaf buffer at the die's west edge, fed
+  from `clock_far_buffer_13` 95 um away; run G3's record). On the repaired
+  RTL's layout they stand 34.9 ps from it (R14, R15).
 - The ECO's detailed routing stopped with `DRT-1231` (a pin without access
   point) on scan pins of cells that the ECO did not change (R9, R10, R11).
   The cause is found (design review R2-3): the router's repair worker meets
@@ -187,7 +202,7 @@ database, cover what the sign-off command does not measure:
 | `scripts/drop_map.py` | Draws each sign-off run's static drop of each rail, labelled, with a colour bar in percent of VDD (`reports/drop_map.png`, `reports/drop_map_1050.png`) |
 
 `views/` holds the LEF abstract and the three Liberty models that
-`make views` wrote in run R14, the layout of the repaired RTL; the sign-off
+`make views` wrote in run R15, the layout of the repaired RTL; the sign-off
 run's `rebuilt` check compares them with the ones it finds in the build
 folder.
 
