@@ -69,7 +69,25 @@ period of the reference). The worst path to an output port went from
 WNS to +15.2 ps; the register's scan path into ``scan_lockup_12_1`` went to
 -17.8 ps of hold at FF, which the ECO's hold repair that follows the move
 mends. Commit ``6037a59`` adds the move to the ECO stage
-(``output_launch_skew``); it has not run in an ECO stage yet.
+(``output_launch_skew``).
+
+Trial E1 ran that ECO stage and the final stage of ``6037a59`` by hand on
+R14's routed database and SPEF, in a build folder of its own (the access
+check and one routing attempt, as ``flow/eco.sh`` runs them)::
+
+  output_launch_skew: u_sync_bist_select.q (2.3 ps to m_axis_tvalid) clocked from clknet_0_clk_regs instead of clknet_1_1__leaf_clk_regs: 429.5 ps, its feed 381.0 ps, the reference 398.1 ps
+  eco: detailed route violations 0
+  eco: eco, extracted SS setup WNS 21.4 ps, TNS 0.0 ps; hold WNS 22.2 ps, TNS 0.0 ps
+  eco: eco, extracted FF setup WNS 161.0 ps, TNS 0.0 ps; hold WNS 6.6 ps, TNS 0.0 ps
+  final: threshold swaps: 0 pass(es), 0 cells R to L, 0 cells L to SL; SS setup WNS 21.4 ps before, 21.4 ps after (target 15.0 ps)
+  final: SS setup WNS 21.4 ps, TNS 0.0 ps; hold WNS 22.2 ps, TNS 0.0 ps
+  final: FF setup WNS 161.0 ps, TNS 0.0 ps; hold WNS 6.6 ps, TNS 0.0 ps
+
+Detailed routing took 1 h 04 min and 40.3 GB, alongside a run of the
+continuous integration. By the flow's figures at 0.952 ns E1 meets the
+grade's setup goal (+21.4 ps against +10) and the hold goal (+6.6 ps
+against +5). Neither sign-off configuration was run on E1, and its drop is
+not measured.
 
 Sign-off
 --------

@@ -471,3 +471,13 @@ database.
      - 0
      - 53.4% (own script)
      - ``r15_eco_repair.rst``
+   * - E1 trial: R14's routed database with the ECO and final stages of ``6037a59`` (output launch clock move)
+     - ``6037a59``
+     - final database; flow's figures at 0.952 ns; sign-off not run
+     - +21.4
+     - 0.0
+     - FF +6.6, SS +22.2
+     - 0
+     - 0
+     - --
+     - ``r15_eco_repair.rst``

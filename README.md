@@ -87,10 +87,10 @@ found take 74,951 cycles at one lane, 61,610 at two and 61,014 at three
     `m_axis_tvalid` and `m_axis_tlast`: 393 ps of logic that the ECO's
     repair left as it was, launched by a register clocked 32 ps after the
     port budgets' reference. The ECO stage now clocks such a register one
-    tree level earlier (`output_launch_skew`, `6037a59`); on R15's
-    database, by STA alone, that gives the worst output path +61.2 ps and
-    its scan path -17.8 ps of hold at FF for the hold repair to mend. It
-    has not run in an ECO stage yet.
+    tree level earlier (`output_launch_skew`, `6037a59`). Trial E1 ran
+    that ECO and the final stage on R14's routed database: 0 routing
+    violations, +21.4 ps at SS and +6.6 ps of hold at FF by the flow's
+    figures (`runs/r15_eco_repair.rst`). No sign-off was run on E1.
   - Static drop 2.023% on VDD at 1.05 GHz against 2.0% (1.927% at
     1.0 GHz). The peak is local: two `BUFx12` clock buffers of lane 0's
     tree stand at the west end of a rail segment beside lane 0's hash-table
