@@ -92,8 +92,8 @@ column's error flag, which the next END record reports.
 * A packet of an unexpected type is accepted and discarded whole. That
   includes a second SAMPLE, an END before the SAMPLE, a COLUMN inside an
   open column, and any packet between an END and the next COLUMN. A
-  discarded STRING is not counted. Such a packet sets the error flag of the
-  next column.
+  discarded STRING is not counted. A packet between an END and the next
+  COLUMN sets the error flag of the next column.
 * Bytes of a SAMPLE or STRING beyond 8,192 are discarded; the string keeps
   its first 8,192 bytes and is counted.
 * A sample string whose header or bytes run past the end of the sample is
