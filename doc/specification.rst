@@ -541,10 +541,10 @@ Encode window
 The drop limit is set at 1.25 times the power of the sustained encode
 workload, so power and drop are judged while the engine encodes, not while
 it builds. In the bench's workload run the table's last beat leaves at
-46,894 ns, the string beats enter until 68,872 ns and the END record leaves
-at 69,292 ns. The encode window runs from 47,000 ns, 106 cycles after the
-table has left, once both lanes hold work, to 68,800 ns, 72 cycles before
-the last string beat enters, so that the lanes are busy throughout: 21,800
+46,894 ns, the string beats enter until 68,847 ns and the END record leaves
+at 69,267 ns. The encode window runs from 47,000 ns, 106 cycles after the
+table has left, once both lanes hold work, to 68,775 ns, 72 cycles before
+the last string beat enters, so that the lanes are busy throughout: 21,775
 cycles. The
 configuration's ``power.from_ns`` and ``power.to_ns`` hold these times.
 The build phase's power is an own figure of the power script, for
@@ -769,7 +769,7 @@ Power at 0.952 ns in the encode window (run M1, TT, the workload run at
 Liberty part of 54.54 mW (1.05 times release 1.1's 51.99 mW), and the drop
 is 1.493% on VDD and 1.547% on VSS. The encode window falls on the same
 cycles as at 1.0 ns: the run's beats keep their cycles, so the window is
-44,747.8 to 65,501.4 ns, 21,800 cycles.
+44,747.8 to 65,477.6 ns, 21,775 cycles.
 
 The recurrence at 0.952 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

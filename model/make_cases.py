@@ -717,6 +717,50 @@ def empty_even(lanes):
     return empty_groups(lanes, 0x1900, 1023, b"\x80\x00" * 4)
 
 
+def staggered_runs(lanes, identifier, seed, run_byte):
+    generator = random.Random(seed)
+
+    # Put 5k one-byte strings and then a run of empty strings to the end of segment k, for every
+    # segment but the last, so that the runs start at token numbers 0, 5, 10 and so on, and fill
+    # the last segment with one string. A run that would end on a 0x80 ends on 0x00, so that no
+    # cut falls inside a two-byte header.
+    bounds = segment_bounds(lanes)
+    sample = bytearray()
+    for k, (start, end) in enumerate(bounds[:-1]):
+        for _ in range(5 * k):
+            sample += model.header(1) + random_bytes(generator, 1)
+        run_start = len(sample)
+        sample += bytes(run_byte(address, address - run_start) for address in range(run_start, end))
+        if sample[-1] == 0x80:
+            sample[-1] = 0x00
+    last_start = bounds[-1][0]
+    string = random_bytes(generator, model.SAMPLE_LIMIT - last_start - 2)
+    sample += model.header(len(string)) + string
+    sample = bytes(sample)
+    require(len(sample) == model.SAMPLE_LIMIT, f"sample of {len(sample)} bytes")
+    require(model.cuts(sample, lanes) == [(start, 0) for start, _ in bounds], "a cut is not on a header")
+    strings = [b"x"]
+
+    def check(engine):
+        count = len(model.sample_strings(sample)[0])
+        return f"{count} sample strings, runs of empty strings at token numbers 0, 5, 10 and so on"
+
+    return column_beats(identifier, sample, strings), check
+
+
+RUN_GROUP = b"\x80\x00\x80\x00\x80\x00\x00"
+
+
+def run_stagger(lanes):
+    # Runs of three two-byte and one one-byte empty header in turn, seven bytes a group
+    return staggered_runs(lanes, 0x1A00, 1024, lambda address, offset: RUN_GROUP[offset % len(RUN_GROUP)])
+
+
+def run_straddle(lanes):
+    # Runs with a two-byte empty header across each aligned eight bytes and one-byte ones between
+    return staggered_runs(lanes, 0x1B00, 1025, lambda address, offset: 0x80 if address % 8 == 7 else 0x00)
+
+
 def one_segment():
     generator = random.Random(1017)
 
@@ -810,6 +854,8 @@ SETS = (
     ("walk_worst", walk_worst),
     ("empty_odd", empty_odd),
     ("empty_even", empty_even),
+    ("run_stagger", run_stagger),
+    ("run_straddle", run_straddle),
     ("one_segment", one_segment),
     ("empty_last_beat", empty_last_beat),
 )

@@ -127,6 +127,8 @@ module sce_lane #(
   logic [3:0]   a_limit;
   logic [3:0]   a_span;
   logic         a_header;
+  logic [5:0]   a_run;
+  logic         a_run_pass;
 
   logic         b_valid;
   logic         b_lookup;
@@ -135,11 +137,13 @@ module sce_lane #(
   logic [3:0]   b_limit;
   logic [3:0]   b_span;
   logic         b_header;
+  logic [5:0]   b_run;
+  logic         b_run_pass;
 
   logic         c_valid;
   logic         c_lookup;
   logic [1:0]   c_rows;
-  logic [3:0]   c_advance;
+  logic [5:0]   c_advance;
   logic [8:0]   c_token;
   logic         c_active;
   logic [13:0]  c_left;
@@ -265,6 +269,8 @@ module sce_lane #(
     b_limit <= a_limit;
     b_span <= a_span;
     b_header <= a_header;
+    b_run <= a_run;
+    b_run_pass <= a_run_pass;
   end
 
   // Stage B: compare the long symbol and the two-byte slots
@@ -293,7 +299,8 @@ module sce_lane #(
 
   // Read sample string headers: from byte 0 in a header slot, and after a token that ends its string
   // where the window reaches past that end (the span). Both pass every empty string in reach and the
-  // header after them, so that headers seldom take a slot and hold back the counting order.
+  // header after them, so that headers seldom take a slot and hold back the counting order. A header
+  // slot whose run of empty strings reaches past the window passes the whole run measured in stage D.
   logic [3:0]  b_header_start;
   logic [8:0]  b_empty_end;
   logic [3:0]  b_header_at;
@@ -397,11 +404,15 @@ module sce_lane #(
       c_rows <= b_rows;
     end
     c_lookup <= b_lookup;
-    c_advance <= b_header || b_string_end ? b_header_advance : b_advance;
+    if (b_run_pass) begin
+      c_advance <= b_run;
+    end else begin
+      c_advance <= {2'b00, b_header || b_string_end ? b_header_advance : b_advance};
+    end
     c_token <= b_token;
     c_header <= b_header;
     c_string_end <= b_string_end;
-    c_header_length <= b_header_length;
+    c_header_length <= b_run_pass ? 14'd0 : b_header_length;
   end
 
   // Read the context's state a stage early; only its own stage D changes it
@@ -419,7 +430,7 @@ module sce_lane #(
   end
 
   // Stage C: plan the context's next state
-  logic [3:0]  c_step;
+  logic [5:0]  c_step;
   logic [5:0]  c_offset_sum;
   logic        c_end;
   logic        c_finish;
@@ -442,13 +453,13 @@ module sce_lane #(
   logic        c_next_header;
   logic [3:0]  c_string_limit;
 
-  assign c_step = c_valid && c_lookup ? c_advance : 4'd0;
-  assign c_offset_sum = {1'b0, c_offset} + {2'b00, c_step};
-  assign c_end = c_left_small && c_left[4:0] == {1'b0, c_step};
+  assign c_step = c_valid && c_lookup ? c_advance : 6'd0;
+  assign c_offset_sum = {1'b0, c_offset} + c_step;
+  assign c_end = c_left_small && {1'b0, c_left[4:0]} == c_step;
   assign c_finish = c_valid ? !c_lookup || c_end : !c_active;
 
   // Bound the window by the bytes left, using only the low bits below 32
-  assign c_small_left = c_left[4:0] - {1'b0, c_step};
+  assign c_small_left = c_left[4:0] - c_step[4:0];
   assign c_stay_limit = !c_left_small || c_small_left > 5'd8 ? 4'd8 : c_small_left[3:0];
   assign c_stay_final = c_left_small && c_small_left <= 5'd8;
   assign c_waiting_limit = c_waiting_length > 14'd8 ? 4'd8 : c_waiting_length[3:0];
@@ -471,7 +482,7 @@ module sce_lane #(
       c_pops = {1'b0, c_offset_sum[5]};
       c_index = c_offset_sum;
       c_next_active = c_active;
-      c_next_left = c_left - {10'd0, c_step};
+      c_next_left = c_left - {8'd0, c_step};
       c_item_limit = c_stay_limit;
       c_final = c_stay_final;
     end
@@ -487,7 +498,7 @@ module sce_lane #(
     end else if (c_header_turn || c_string_turn) begin
       c_next_string_left = c_header_length;
     end else begin
-      c_next_string_left = c_string_left - {10'd0, c_step};
+      c_next_string_left = c_string_left - {8'd0, c_step};
     end
   end
 
@@ -612,6 +623,49 @@ module sce_lane #(
   assign d_tail_end = {1'b0, d_index} + {3'b000, d_item_limit};
   assign d_tail_ready = d_tail_end <= 7'd32 || (back_valid[d_context] && d_tail_end <= 7'd64);
 
+  // Measure the run of empty strings from the next window's start over the bytes that have arrived,
+  // up to one beat (32 bytes). A run holds only 0x00 and 0x80 0x00, so it ends at the first other byte
+  // or at a 0x80 not followed by 0x00, and that byte starts a header. The run stops at the item's end,
+  // or 8 bytes before it where 32 bytes or more are left, since stage C bounds the next window by the
+  // low bits of the bytes left only below 32. Two beats passed leave no run. A header slot passes the
+  // run alone where the run reaches past its window or the window is not complete.
+  logic [63:0] d_arrived;
+  logic [63:0] d_zero;
+  logic [63:0] d_passable;
+  logic [63:0] d_passable_ahead;
+  logic [5:0]  d_run_bytes;
+  logic [13:0] d_run_cap;
+  logic [5:0]  d_run;
+  logic        d_window_ready;
+  logic        d_run_pass;
+
+  always_comb begin
+    for (int q = 0; q < 64; q++) begin
+      d_arrived[q] = q < 32 ? front_valid[d_context] : back_valid[d_context];
+      d_zero[q] = d_source[8*q +: 8] == 8'h00;
+    end
+    for (int q = 0; q < 64; q++) begin
+      d_passable[q] = d_arrived[q] && (d_zero[q] || (q < 63 && d_source[8*q +: 8] == 8'h80 && d_arrived[(q + 1) % 64] &&
+                                                     d_zero[(q + 1) % 64]));
+    end
+  end
+
+  assign d_passable_ahead = d_passable >> d_index;
+
+  always_comb begin
+    d_run_bytes = 6'd32;
+    for (int i = 31; i >= 0; i--) begin
+      if (!d_passable_ahead[i]) begin
+        d_run_bytes = 6'(i);
+      end
+    end
+  end
+
+  assign d_run_cap = d_next_left[13:5] != 9'd0 ? d_next_left - 14'd8 : d_next_left;
+  assign d_run = d_pops == 2'd2 ? 6'd0 : d_run_cap < {8'd0, d_run_bytes} ? d_run_cap[5:0] : d_run_bytes;
+  assign d_window_ready = d_limit != 4'd0 && d_ready;
+  assign d_run_pass = d_next_header && (d_run > 6'd8 || (!d_window_ready && d_run != 6'd0));
+
   // Fill segment rows in encode mode
   logic         d_escape;
   logic [7:0]   d_first_byte;
@@ -656,7 +710,8 @@ module sce_lane #(
     end
   end
 
-  // Decide the context's next lookup; entries freed in this cycle are left for the next turn
+  // Decide the context's next lookup; entries freed in this cycle are left for the next turn. A header
+  // slot emits no token, so it needs no free token slot.
   logic [3:0] line_base;
   logic       next_room;
 
@@ -667,7 +722,7 @@ module sce_lane #(
     if (encode_mode) begin
       next_room = credits[d_context] >= {3'd0, d_outputs} && line_base + {1'b0, d_outputs} <= LINE_DEPTH;
     end else begin
-      next_room = token_count[d_context] + {2'd0, d_valid && d_lookup} < 3'd4;
+      next_room = d_next_header || token_count[d_context] + {2'd0, d_valid && d_lookup} < 3'd4;
     end
   end
 
@@ -677,7 +732,7 @@ module sce_lane #(
       a_empty <= 1'b0;
       a_rows <= 2'd0;
     end else begin
-      a_lookup <= d_next_active && d_limit != 4'd0 && d_ready && next_room;
+      a_lookup <= d_next_active && (d_window_ready || d_run_pass) && next_room;
       a_empty <= d_next_active && d_limit == 4'd0 && next_room;
       a_rows <= d_next_rows;
     end
@@ -685,6 +740,8 @@ module sce_lane #(
     a_limit <= d_limit;
     a_span <= d_tail_ready ? d_item_limit : d_limit;
     a_header <= d_next_header;
+    a_run <= d_run;
+    a_run_pass <= d_run_pass;
   end
 
   // Update the items
@@ -739,11 +796,13 @@ module sce_lane #(
   assign request_granted = ring_read_request && ring_read_grant;
   assign request_free = !ring_read_request || ring_read_grant;
 
+  // A beat that stage D passes frees its place in this cycle
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       arrival[c] = arrival_valid && arrival_context == 2'(c);
       fetch_want[c] = (current_fetch_beats[c] != 9'd0 || waiting_fetch_beats[c] != 9'd0) &&
-                      {1'b0, front_valid[c]} + {1'b0, back_valid[c]} + {1'b0, arrival[c]} < 2'd2;
+                      {2'b00, front_valid[c]} + {2'b00, back_valid[c]} + {2'b00, arrival[c]} <
+                      3'd2 + (d_context == 2'(c) ? {1'b0, d_pops} : 3'd0);
     end
   end
 

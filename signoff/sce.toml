@@ -25,7 +25,7 @@ vars = { clk_period = "1000" }
 # table's last beat to 72 cycles before the last string beat enters, with both lanes busy
 [power]
 from_ns = 47000
-to_ns = 68800
+to_ns = 68775
 
 # Margins over the limits (specification, Power, margins)
 [[goal]]

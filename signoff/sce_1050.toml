@@ -24,11 +24,11 @@ vars = { clk_period = "952" }
 # The encode window of the workload run (specification, power): from 106 cycles after the
 # table's last beat to 72 cycles before the last string beat enters, with both lanes busy
 # (at 0.952 ns the run's beats fall on the same cycles as at 1.0 ns, and the window is the
-# same 21,800 cycles: 44,747.8 to 65,501.4 ns)
+# same 21,775 cycles: 44,747.8 to 65,477.6 ns)
 [power]
 workload = "+test=workload +period_ns=0.952"
 from_ns = 44747.8
-to_ns = 65501.4
+to_ns = 65477.6
 
 # Margins over the limits (specification, Power, margins)
 [[goal]]
