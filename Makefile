@@ -146,13 +146,13 @@ bench-lanes:
 bench-check:
 	signoff run signoff/sce.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/sce.bench
 
-# Sign-off: a clean build to GDS, the command, then the project's own scripts. Both
+# Sign-off: the build to GDS, the command, then the project's own scripts. Each stage is
+# redone when the content of its inputs changed, so a fresh checkout builds every stage. Both
 # parts run even when the first fails, and the target fails if either did.
 # The two configurations, 1.0 GHz and the 1.05 GHz grade, run side by side on the one build
 # with the cores split between them; each writes its own rows of runs/signoff.csv.
 SIGNOFF_1050_OUT ?= build/signoff/sce_1050
 signoff:
-	$(MAKE) clean
 	$(MAKE) gds views
 	status=0; \
 	mkdir -p build/signoff; \
