@@ -10,8 +10,7 @@
  "reset": {"port": "rst_n", "active": "low", "sync": true},
  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
  "bench": {"top": "sce_tb", "files": ["tb/sce_tb.sv"], "inc": ["tb"], "data": ["tests/cases"], "seconds": 40,
-           "plusargs": ["+test=workload", "+test=long_strings", "+test=build_worst", "+test=build_stagger",
-                        "+test=edge_cases",
+           "plusargs": ["+test=workload", "+test=long_strings", "+test=build_worst", "+test=edge_cases",
                         "+test=columns", "+test=backpressure +seed=1", "+test=reset_rst +seed=2", "+test=mbist",
                         "+test=tap_reset", "+test=tap_idle", "+test=resets_together +seed=3",
                         "+test=backpressure +seed=4"]},
