@@ -223,13 +223,15 @@ full sample of text, of one 8,190-byte string, and of two 4,094-byte strings
 
 Headers take few slots of their own. A context reads the header after a
 string in the slot of the string's last token, and every slot that reads
-headers also passes the empty strings in its window (see Lane). A context
-spends a slot without a token only at the start of a segment, where a
-string's last token ends at the window's end or the next beat has not
-arrived, and for each further eight bytes of a run of empty strings. The
-builder takes tokens in counting order and a context holds four, so the
-contexts advance together, and one that spends slots without tokens holds
-back the others. Because such a slot passes header bytes that carry no
+headers also passes the empty strings in its window (see Lane). A header
+slot passes a longer run of empty strings whole, up to a ring beat (32
+bytes) at a time, and needs no free token slot. A context spends a slot
+without a token only at the start of a segment, where a string's last token
+ends at the window's end or the next beat has not arrived, and for each
+further beat of a run of empty strings. The builder takes tokens in
+counting order and a context holds four, so the contexts advance together,
+and a context whose next token lies behind a run holds back the others
+while it passes the run. Because such a slot passes header bytes that carry no
 token, a segment of ``S / C`` bytes never takes more than ``S / C`` slots,
 and the count phase stays near that of a sample of one string, about ``S``
 cycles, wherever the headers are.
@@ -241,29 +243,39 @@ no cut falls inside them. The walk is
 therefore longest, at about two cycles a byte, where each empty string is
 followed by a one-byte string, and a full sample of empty strings takes
 about ``3 S / 8`` cycles (3,089 at two lanes) when no two-byte header
-crosses an eight-byte boundary.
+crosses an eight-byte boundary, and up to twice that, with two more for
+each ring beat, where one crosses every eight-byte boundary.
 
 A build costs about ``W + 5 (4,000 + K)`` cycles, where ``W`` is the walk
 and ``K`` the count phase. ``K`` is at least the number of tokens, and at
 least ``4 S / C`` where one context encodes a long string in its segment
-alone at one token every four cycles. A context whose segment holds only
-empty strings adds four cycles for each eight bytes, because it spends
-those slots without tokens and holds back the counting order. At one lane
-the longest build found combines all three: one string in the last
-segment, empty strings in the third, and empty strings each followed by a
-one-byte string in the first two. Its walk takes 8,969 cycles and each
-count phase 9,209, about 75,000 by the estimate, and the bench measures
-74,951 (walk_worst). At two and three lanes the builder's one token a cycle bounds the
-count phase instead. The longest builds found there take 61,610 cycles at
-two lanes (empty strings each followed by a one-byte string in every
-segment but the last) and 61,014 at three (two_strings), so the limit of
-80,000 cycles holds at every lane count.
+alone at one token every four cycles. Each run of empty strings that the
+counting order waits on adds about four cycles for each 32 bytes, and up to
+four for each 16 bytes where a two-byte header crosses every ring beat,
+because a slot measures the run only over the two beats that its context
+holds and such a header stops it at the second beat's end. Runs that start
+at the same token number are passed side by side, while runs whose token
+numbers lie more than four apart are waited on one after another, so their
+costs add up. At two and three lanes the builder's one token a cycle bounds
+the count phase instead.
+
+A sample with a run of empty strings in every segment but the last, each
+behind ``5 k`` one-byte strings in segment ``k``, and one string filling
+the last segment, has the estimate ``W + 5 (4,000 + K)`` with
+``W = 6 E / 8 + 2 E / 32 + 3 (n + 1 + C) + C`` for the ``E`` bytes ahead
+of the last segment and its ``n`` one-byte strings, and
+``K = 4 L + 4 (C - 1) L / 16`` for segments of ``L = S / C`` bytes, every
+fraction rounded up. That is 73,696 cycles at one lane, 55,614 at two and
+50,100 at three, and the bench holds two such samples to it (run_stagger
+and run_straddle). The longest builds among the bench's samples take 73,028
+cycles at one lane (run_straddle), 61,016 at two and 61,014 at three
+(two_strings), so the limit of 80,000 cycles holds at every lane count.
 
 A sample of empty strings in every segment but the last, with one string
 filling the last, has an estimate that follows from the rules alone. For
 ``E`` bytes of empty strings its walk takes at most
 ``3 (E / 8 + 1 + C) + C`` cycles, because each cut can end a run early.
-Its count phase takes ``4 L`` cycles for the string's segment of
+Its count phase takes at most ``4 L`` cycles for the string's segment of
 ``L = S / C`` bytes and four more for each eight bytes of a segment, with
 every fraction rounded up. The estimate is then 68,403 cycles at one lane,
 45,763 at two and 38,248 at three. The bench holds two such samples to it.
@@ -279,21 +291,26 @@ Sample (vector set)                         1 lane    2 lanes   3 lanes
 ==========================================  ========  ========  ========
 One 8,190-byte string (one_string)          60,969    60,973    60,995
 Two 4,094-byte strings (two_strings)        60,992    61,016    61,014
-8,192 empty strings (empty_strings)         20,231    17,728    17,004
-Runs of empty strings (header_runs)         35,585    43,263    45,031
-Empty strings in every segment but the      68,001    44,354    35,733
+8,192 empty strings (empty_strings)         16,413    16,426    16,506
+Runs of empty strings (header_runs)         24,161    30,083    32,927
+Empty strings in every segment but the      64,181    43,054    35,257
 last, then one string (empty_run)
-The same, two-byte headers at odd bytes     68,065    44,157    35,426
+The same, two-byte headers at odd bytes     64,245    42,859    34,950
 (empty_odd)
-The same, two-byte headers at even bytes    68,031    44,111    35,258
+The same, two-byte headers at even bytes    64,211    42,811    34,786
 (empty_even)
 Staggered short strings (header_stagger)    68,077    51,686    53,702
-Empty strings with a two-byte header        70,757    47,951    38,941
+Empty strings with a two-byte header        68,177    46,667    38,857
 across each eight bytes, then one string
 (empty_straddle)
-Empty strings each followed by a one-byte   74,951    60,769    57,211
+Empty strings each followed by a one-byte   71,131    58,869    55,939
 string, then empty strings, then one
 string (walk_worst)
+Runs of empty strings behind 0, 5, 10 and   69,296    49,530    42,806
+so on one-byte strings, then one string
+(run_stagger)
+The same, a two-byte header across each     73,028    53,528    46,647
+eight bytes (run_straddle)
 ==========================================  ========  ========  ========
 
 In header_runs segment ``k`` holds a string of ``1 + 8k`` bytes, a run of
@@ -301,19 +318,19 @@ empty strings and a string that fills the segment, so each run starts at a
 different token number. In header_stagger segment ``k`` holds a block of
 one-byte strings at token numbers ``k h`` to ``(k + 1) h``, each behind
 eight bytes of empty strings (one-byte and two-byte headers in turn) in the
-odd segments. Samples of one-byte strings,
-two-byte strings or strings behind one to eight empty strings (one or two
-header bytes each), staggered in the same way, took at most 63,375 cycles
-at one lane, 59,314 at two and 59,772 at three.
+odd segments. In run_stagger the runs repeat three two-byte and one
+one-byte empty header, seven bytes a group, and in run_straddle a two-byte
+header crosses each aligned eight bytes.
 
 The cut records take ``C`` times 14 bits (one bit for a moved cut and 13
 for the string bytes left, at most 8,191), 112 flops at two lanes, and
 the walk itself about 105 (15 of them flag the empty headers of the eight
 bytes). Each context of a lane adds 27 bits of string
 bytes left (14 for the current item, 13 for the waiting one) and a
-first-of-string bit, each token slot one bit, and the pipeline about 75
-(the header reader's span and string end among them), so a lane grows by
-about 205 flops. No memory is added.
+first-of-string bit, each token slot one bit, and the pipeline about 91
+(the header reader's span, string end and run length among them), so a lane
+grows by about 221 flops. No memory is added. The run measure of stage D
+adds about 200 um2 of cells to each lane.
 
 Units
 -----
@@ -411,7 +428,12 @@ window instead of a table result, and the slot emits no token. A lookup
 whose token ends its string reads the headers after it in the same turn,
 if the window holds them and their beat has arrived. Both pass every
 empty string (``0x00`` or ``0x80 0x00``) in the window and take the
-header after them if it lies wholly inside. The advance covers the token
+header after them if it lies wholly inside. Stage D also measures the run
+of empty strings from the next window's start over the two beats that the
+context holds, up to 32 bytes and up to the item's end (8 bytes short of
+it where 32 or more are left). A header slot whose run reaches past its
+window passes the whole run and takes no header, and one whose window is
+not yet complete passes the run alone. The advance covers the token
 and the headers read, and the string length is loaded from the header
 taken, or is 0 where none was, which makes the next turn a header slot.
 A header that starts a slot is always taken, at most the item's bytes
@@ -420,11 +442,13 @@ forms no pair with it.
 
 A context performs a lookup only when its window is complete (eight bytes,
 or all the bytes left) and it has room for its output: a free token slot
-while building, two free segment credits and room in the lane's segment
+for a lookup while building (a header slot emits no token and needs none), two free segment credits and room in the lane's segment
 buffer while encoding (the exact rows a lookup can add, at most two). Otherwise its
 turn passes empty. A context holds its
 current work and one waiting item (segment or string). It reads the ring
-one beat ahead and gives the ring a beat back once it has passed it.
+one beat ahead and gives the ring a beat back once it has passed it. A beat
+that stage D passes frees its place in the same cycle, so a context that
+passes a beat each turn finds the next one in its buffer.
 
 In encode mode each context fills a segment row with its code bytes and
 sends it to the packer when the row holds 15 bytes or its string ends. Each
@@ -868,9 +892,11 @@ Fixes and area
 ~~~~~~~~~~~~~~
 
 With the die pinned, the floorplan reports the utilization that the
-synthesised area plans (52.1% at 0.952 ns) and stops above 53%. Release
-1.1 ended at 52.8%, which leaves about 100 um2 for fixes; the grade's fixes
-are those that add no area or little:
+synthesised area plans (52.1% at 0.952 ns for release 1.1's RTL, 53.2% for
+the present RTL) and stops above 53% unless ``signoff/pending`` lists the
+miss as ``floorplan_utilization``. Release 1.1 ended at 52.8%, which left
+about 100 um2 for fixes; the grade's fixes are those that add no area or
+little:
 
 ==========================================  =============================  ==========================
 Fix                                         Where                          Expected gain

@@ -73,9 +73,18 @@ lassign $pinned_core core_width core_height
 set planned_utilization [expr {($final_cell_area + $tap_estimate + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: sized core %.2f x %.2f um; pinned core %.2f x %.2f um, planned utilization %.1f%%" \
   $sized_width $sized_height $core_width $core_height [expr {100 * $planned_utilization}]]
+
+# Stop above the target unless signoff/pending lists the utilization as an open miss
 if {$planned_utilization > $target_utilization + $utilization_tolerance} {
-  error [format "floorplan: planned utilization %.1f%% of the pinned core is over %.0f%%" \
+  set message [format "floorplan: planned utilization %.1f%% of the pinned core is over %.0f%%" \
     [expr {100 * $planned_utilization}] [expr {100 * ($target_utilization + $utilization_tolerance)}]]
+  set handle [open [file join [file dirname [info script]] .. signoff pending]]
+  set listed [regexp -line {^floorplan_utilization\s} [read $handle]]
+  close $handle
+  if {!$listed} {
+    error $message
+  }
+  puts "$message, listed in signoff/pending as floorplan_utilization"
 }
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

@@ -481,3 +481,13 @@ database.
      - 0
      - --
      - ``r15_eco_repair.rst``
+   * - B10 bench, run pass: a header slot passes a run of empty strings a ring beat at a time; ``build_stagger`` fails before it at one, two and three lanes
+     - ``d160bf8``
+     - RTL bench at one, two and three lanes; longest build 73,028 cycles at one lane
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 23,816 um2 synthesised, 53.2% planned
+     - ``b10_run_pass.rst``

@@ -71,11 +71,13 @@ and power figure that involves a macro is an estimate.
 | Throughput, build | at least 1,900 lookups per kcycle; at most 80,000 cycles | 1,978; 46,043 | the RTL is unchanged | 1,978; 46,043 | the same | 1,981; 46,039 | the same |
 | Sign-off verdict | SIGNOFF PASS | PASS (R12, R13) | FAIL: setup at SS | FAIL: `rebuilt` only (the views were R12's) | FAIL: `clocks` (port skew) and `rebuilt` | **PASS** | FAIL: `goals` (setup, drop) |
 
-On the repaired RTL (`c83af10`, run B9) the bench's builds take at most
-61,016 cycles at two lanes (two_strings), the workload's build 46,039, and
-strings of one segment each leave at 500 per kcycle. The longest builds
-found take 74,951 cycles at one lane, 61,610 at two and 61,014 at three
-(specification, Cycle budget).
+On the RTL of `d160bf8` (run B10) the bench's builds take at most 61,016
+cycles at two lanes (two_strings), the workload's build 46,039 with 1,983
+lookups per kcycle, and strings of one segment each leave at 500 per
+kcycle. The longest builds among the bench's samples take 73,028 cycles at
+one lane (run_straddle), 61,016 at two and 61,014 at three (specification,
+Cycle budget). The targets above are those of the layouts of `c83af10`
+(R15 and earlier), whose lanes lack the run pass of `d160bf8`.
 
 ## What is open
 
@@ -179,7 +181,7 @@ The tools are those of this machine: `signoff` (the project's sign-off),
 | `make test` | The test command: the model's self-test, the bench with its mutants and coverage, the flow through global placement with the scan chains, the floorplan and chain checks, and the early sign-off |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `eco`, `final`, `gds` | Flow stages into `build/sce/`; a stage runs again only when its inputs' content changes. `eco` (`flow/eco.sh`) repairs slew, setup and hold on the routed database and routes the changed nets again, in a second session; before it, `flow/eco_access_check.py` lists the pins whose wires end off every access point and their cells' nets are unrouted, and the session starts again with the named cells' nets unrouted if the router still stops on a pin without access point |
 | `make views` | Hand-off views of the final database into `build/sce/views/`: LEF abstract with the free M7 stripes, Liberty at SS, TT and FF, netlists, SPEF, the SDC of the scan modes and of func and mbist at 1000 and 952 ps (`sce_func_1000.sdc`, `sce_func_952.sdc`, ...), and the chain order |
-| `make signoff` | A clean build to GDS and the views, then `signoff run` of `signoff/sce.toml` (1.0 GHz) and `signoff/sce_1050.toml` (the 1.05 GHz grade) side by side on the one build, seven threads each, then the project's own scripts, the build-phase power among them |
+| `make signoff` | The build to GDS and the views (each stage whose inputs' content changed, so every stage in a fresh checkout), then `signoff run` of `signoff/sce.toml` (1.0 GHz) and `signoff/sce_1050.toml` (the 1.05 GHz grade) side by side on the one build, seven threads each, then the project's own scripts, the build-phase power among them |
 | `make CLK_PERIOD_PS=1000 ...` | The flow implements `clk` at 952 ps (the 1.05 GHz grade) unless told otherwise; the period enters every stage's input hash |
 | `make bench-lanes` | The bench at one and three lanes (`LANES_LIST`), with vector sets made by the model for each count; not part of `make test` |
 | `make check-floorplan`, `make check-chains` | Hold the globally placed design to the floorplan, scan and chain targets |
@@ -226,13 +228,14 @@ Each retry of the ECO's detailed routing adds about 40 minutes.
 
 ## RTL freeze
 
-The RTL is frozen at `c83af10`. It reopened from release 1.1's freeze
-(`aa5a6e9`) for six repairs, each with its bench test (run B9,
-`runs/b9_rtl_repairs.rst`):
+The RTL is frozen at `d160bf8`. It reopened from release 1.1's freeze
+(`aa5a6e9`) for seven repairs, each with its bench test (runs B9 and B10,
+`runs/b9_rtl_repairs.rst` and `runs/b10_run_pass.rst`):
 
 | Unit | Change | Reason |
 |---|---|---|
 | Lane | A header slot passes every empty string in its 8-byte window, and a token that ends its string reads the headers after it in its own slot | A context in a run of headers held the counting order, and the other contexts, for up to 190,000 build cycles |
+| Lane | A header slot passes a run of empty strings up to a ring beat at a time and needs no free token slot, and a beat passed asks for the next one in the same cycle | Runs of empty strings at different token numbers in several segments held the counting order one after another, over 80,000 build cycles at one lane |
 | Builder | The header walk passes a run of empty strings in one step | At one lane the walk's three cycles a header took a build over 80,000 cycles |
 | Packer | A segment read takes the heap port whenever it may issue | Strings of one segment left at 0.43 a cycle, not one every two cycles |
 | Ingest | The error flag is set for a beat past the 256th only when it carries bytes | An 8,192-byte packet with an empty last beat set the error |
