@@ -761,6 +761,28 @@ def run_straddle(lanes):
     return staggered_runs(lanes, 0x1B00, 1025, lambda address, offset: 0x80 if address % 8 == 7 else 0x00)
 
 
+def run_beats(lanes):
+    generator = random.Random(1026)
+
+    # Repeat two ring beats of empty strings and a beat that starts with a one-byte string and
+    # ends in empty strings, so that each run ends on a beat boundary before a string's header,
+    # and the lanes, all passing runs, wait on the ring for the next beat
+    pattern = bytearray(96)
+    sample = bytearray()
+    while len(sample) < model.SAMPLE_LIMIT:
+        pattern[64] = 0x01
+        pattern[65] = generator.randrange(256)
+        sample += pattern
+    sample = bytes(sample[:model.SAMPLE_LIMIT])
+    strings = [b"\x00" * 40, b"", b"abc"]
+
+    def check(engine):
+        count = len(model.sample_strings(sample)[0])
+        return f"{count} sample strings, runs of empty strings ending on ring beat boundaries"
+
+    return column_beats(0x1C00, sample, strings), check
+
+
 def one_segment():
     generator = random.Random(1017)
 
@@ -856,6 +878,7 @@ SETS = (
     ("empty_even", empty_even),
     ("run_stagger", run_stagger),
     ("run_straddle", run_straddle),
+    ("run_beats", run_beats),
     ("one_segment", one_segment),
     ("empty_last_beat", empty_last_beat),
 )
