@@ -127,8 +127,10 @@ module sce_lane #(
   logic [3:0]   a_limit;
   logic [3:0]   a_span;
   logic         a_header;
-  logic [5:0]   a_run;
-  logic         a_run_pass;
+  logic [63:0]  a_passable;
+  logic [5:0]   a_index;
+  logic [5:0]   a_run_cap;
+  logic         a_window_ready;
 
   logic         b_valid;
   logic         b_lookup;
@@ -255,6 +257,28 @@ module sce_lane #(
     .bist_check   (bist_check),
     .bist_error   (bist_error[1])
   );
+
+  // Measure the run of empty strings from the window's start, up to one beat. A header slot passes
+  // the run alone where the run reaches past its window or the window is not complete; such a slot
+  // with no run passes nothing.
+  logic [63:0] a_passable_ahead;
+  logic [5:0]  a_run_bytes;
+  logic [5:0]  a_run;
+  logic        a_run_pass;
+
+  assign a_passable_ahead = a_passable >> a_index;
+
+  always_comb begin
+    a_run_bytes = 6'd32;
+    for (int i = 31; i >= 0; i--) begin
+      if (!a_passable_ahead[i]) begin
+        a_run_bytes = 6'(i);
+      end
+    end
+  end
+
+  assign a_run = a_run_cap < a_run_bytes ? a_run_cap : a_run_bytes;
+  assign a_run_pass = a_header && (a_run > 6'd8 || !a_window_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -623,21 +647,16 @@ module sce_lane #(
   assign d_tail_end = {1'b0, d_index} + {3'b000, d_item_limit};
   assign d_tail_ready = d_tail_end <= 7'd32 || (back_valid[d_context] && d_tail_end <= 7'd64);
 
-  // Measure the run of empty strings from the next window's start over the bytes that have arrived,
-  // up to one beat (32 bytes). A run holds only 0x00 and 0x80 0x00, so it ends at the first other byte
-  // or at a 0x80 not followed by 0x00, and that byte starts a header. The run stops at the item's end,
-  // or 8 bytes before it where 32 bytes or more are left, since stage C bounds the next window by the
-  // low bits of the bytes left only below 32. Two beats passed leave no run. A header slot passes the
-  // run alone where the run reaches past its window or the window is not complete.
+  // Mark the bytes of the two beats that a run of empty strings may pass. A run holds only 0x00 and
+  // 0x80 0x00, so it ends at the first other byte or at a 0x80 not followed by 0x00, and that byte
+  // starts a header. Stage A measures the run from the next window's start. It stops at the item's
+  // end, or 8 bytes before it where 32 bytes or more are left, since stage C bounds the next window
+  // by the low bits of the bytes left only below 32, and two beats passed leave no run.
   logic [63:0] d_arrived;
   logic [63:0] d_zero;
   logic [63:0] d_passable;
-  logic [63:0] d_passable_ahead;
-  logic [5:0]  d_run_bytes;
-  logic [13:0] d_run_cap;
-  logic [5:0]  d_run;
+  logic [5:0]  d_run_cap;
   logic        d_window_ready;
-  logic        d_run_pass;
 
   always_comb begin
     for (int q = 0; q < 64; q++) begin
@@ -650,21 +669,19 @@ module sce_lane #(
     end
   end
 
-  assign d_passable_ahead = d_passable >> d_index;
-
   always_comb begin
-    d_run_bytes = 6'd32;
-    for (int i = 31; i >= 0; i--) begin
-      if (!d_passable_ahead[i]) begin
-        d_run_bytes = 6'(i);
-      end
+    if (d_pops == 2'd2) begin
+      d_run_cap = 6'd0;
+    end else if (d_next_left >= 14'd40) begin
+      d_run_cap = 6'd32;
+    end else if (d_next_left >= 14'd32) begin
+      d_run_cap = 6'(d_next_left - 14'd8);
+    end else begin
+      d_run_cap = d_next_left[5:0];
     end
   end
 
-  assign d_run_cap = d_next_left[13:5] != 9'd0 ? d_next_left - 14'd8 : d_next_left;
-  assign d_run = d_pops == 2'd2 ? 6'd0 : d_run_cap < {8'd0, d_run_bytes} ? d_run_cap[5:0] : d_run_bytes;
   assign d_window_ready = d_limit != 4'd0 && d_ready;
-  assign d_run_pass = d_next_header && (d_run > 6'd8 || (!d_window_ready && d_run != 6'd0));
 
   // Fill segment rows in encode mode
   logic         d_escape;
@@ -732,7 +749,7 @@ module sce_lane #(
       a_empty <= 1'b0;
       a_rows <= 2'd0;
     end else begin
-      a_lookup <= d_next_active && (d_window_ready || d_run_pass) && next_room;
+      a_lookup <= d_next_active && d_limit != 4'd0 && (d_ready || d_next_header) && next_room;
       a_empty <= d_next_active && d_limit == 4'd0 && next_room;
       a_rows <= d_next_rows;
     end
@@ -740,8 +757,10 @@ module sce_lane #(
     a_limit <= d_limit;
     a_span <= d_tail_ready ? d_item_limit : d_limit;
     a_header <= d_next_header;
-    a_run <= d_run;
-    a_run_pass <= d_run_pass;
+    a_passable <= d_passable;
+    a_index <= d_index;
+    a_run_cap <= d_run_cap;
+    a_window_ready <= d_window_ready;
   end
 
   // Update the items
