@@ -783,6 +783,60 @@ def run_beats(lanes):
     return column_beats(0x1C00, sample, strings), check
 
 
+def run_mixed(lanes):
+    generator = random.Random(1027)
+
+    # Give the first two contexts of each lane runs of empty strings that end on a ring beat boundary
+    # before a one-byte string and a 40-byte string that crosses into the next beat, and the other
+    # two one string each, so that a context in a run waits on the ring while its neighbours hold
+    # their beats, and a run passed too far reads headers inside the 40-byte string
+    bounds = segment_bounds(lanes)
+    pattern = bytearray(128)
+    sample = bytearray()
+    for k, (start, end) in enumerate(bounds):
+        if k % 4 < 2:
+            for address in range(start, end):
+                place = address % 128
+                if place == 0:
+                    pattern[64:107] = b"\x01" + random_bytes(generator, 1) + b"\x28" + random_bytes(generator, 40)
+                sample.append(pattern[place])
+        else:
+            length = end - start - 2
+            sample += model.header(length) + random_bytes(generator, length)
+    sample = bytes(sample)
+    require(len(sample) == model.SAMPLE_LIMIT, f"sample of {len(sample)} bytes")
+    strings = [b"\x01" * 20, b"", b"q"]
+
+    def check(engine):
+        count = len(model.sample_strings(sample)[0])
+        return f"{count} sample strings, runs ending on beat boundaries beside one string a segment"
+
+    return column_beats(0x1D00, sample, strings), check
+
+
+def run_lengths(lanes):
+    generator = random.Random(1028)
+
+    # Put runs of every length from 1 to 72 bytes between one-byte strings, of one-byte headers, and
+    # at every third length of two-byte headers with one one-byte header where the length is odd,
+    # so that a run ends at every place of a header slot's reach
+    sample = bytearray()
+    length = 0
+    while len(sample) < model.SAMPLE_LIMIT - 80:
+        length = length % 72 + 1
+        run = b"\x00" * length if length % 3 else b"\x80\x00" * (length // 2) + b"\x00" * (length % 2)
+        sample += model.header(1) + random_bytes(generator, 1) + run
+    sample += b"\x00" * (model.SAMPLE_LIMIT - len(sample))
+    sample = bytes(sample)
+    strings = [b"\x00\x01", b"", b"run"]
+
+    def check(engine):
+        count = len(model.sample_strings(sample)[0])
+        return f"{count} sample strings, runs of 1 to 72 bytes between one-byte strings"
+
+    return column_beats(0x1E00, sample, strings), check
+
+
 def one_segment():
     generator = random.Random(1017)
 
@@ -879,6 +933,8 @@ SETS = (
     ("run_stagger", run_stagger),
     ("run_straddle", run_straddle),
     ("run_beats", run_beats),
+    ("run_mixed", run_mixed),
+    ("run_lengths", run_lengths),
     ("one_segment", one_segment),
     ("empty_last_beat", empty_last_beat),
 )
