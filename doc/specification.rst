@@ -311,6 +311,13 @@ so on one-byte strings, then one string
 (run_stagger)
 The same, a two-byte header across each     73,028    53,528    46,647
 eight bytes (run_straddle)
+Runs that end on ring beat boundaries       18,533    17,844    17,961
+before a one-byte string (run_beats)
+The same before a string across beats, in   63,385    48,405    50,022
+two segments of each lane, beside one
+string a segment (run_mixed)
+Runs of 1 to 72 bytes between one-byte      23,544    21,819    21,358
+strings (run_lengths)
 ==========================================  ========  ========  ========
 
 In header_runs segment ``k`` holds a string of ``1 + 8k`` bytes, a run of

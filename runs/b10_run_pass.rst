@@ -58,11 +58,26 @@ run_straddle is the slower of the two because its two-byte header at the
 end of each ring beat stops the measure there, so every other slot passes
 only that header.
 
+The test then builds three more sets, which the sign-off's mutants led to:
+run_beats (runs that end on a ring beat boundary before a one-byte string,
+in every segment), run_mixed (the same before a string that crosses into
+the next beat, in two segments of each lane, beside segments of one
+string) and run_lengths (runs of 1 to 72 bytes between one-byte strings).
+They are held to the limit only:
+
+============  ======  =======  =======
+Set           1 lane  2 lanes  3 lanes
+============  ======  =======  =======
+run_beats     18,533  17,844   17,961
+run_mixed     63,385  48,405   50,022
+run_lengths   23,544  21,819   21,358
+============  ======  =======  =======
+
 Other figures
 -------------
 
-``make bench-lanes LANES_LIST="1 2 3"`` at ``c55db60`` gave the build
-figures of the specification's table. At one and three lanes every run but
+``make bench-lanes LANES_LIST="1 2 3"`` at ``d984609`` gave the build
+figures of the specification's table and of the sets above. At one and three lanes every run but
 the known ones passes (``workload`` and ``long_strings`` fail their
 two-lane rates at one lane, and ``edge_cases`` stops at the sets that the
 generator cannot lay out at one and three lanes, after ``build_stagger``).
@@ -88,6 +103,23 @@ The synthesised area grows by 404 um2 (23,411 to 23,816 um2), about 200
 um2 in each lane for the run measure, and the floorplan plans 53.2% of the
 pinned core against 52% within 1 point. That miss stands in
 ``signoff/pending`` as ``floorplan_utilization``.
+
+Mutants
+-------
+
+``make bench-check`` at ``d984609``: lock, design, bench, coverage and
+mutants pass. Of the draw, mutant 24 (a bit of the run length inverted in
+stage A) survived the bench of ``21ea8f6`` and is caught by run_lengths.
+Mutant 28 survives: lane 0's run measure takes the arrival of its front
+beat from the context two places on (``d_context[1]`` stuck at 1 in
+``front_valid[d_context]``). It matters only for a header slot that starts
+in a front beat not yet arrived, which a count added to a copy of the RTL
+never found in the sets of ``build_stagger`` at two lanes: since a beat
+passed in stage D asks for the next one at once, the next beat has arrived
+by the context's next turn. Elsewhere it only shortens a few passes (20
+cycles in run_stagger). run_beats catches the same change made in both
+lanes, and run_mixed was written to reach it in lane 0 and did not. The
+other survivors (0, 9 and 107) are those of B9.
 
 Not done
 --------

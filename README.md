@@ -162,12 +162,15 @@ Cycle budget). The targets above are those of the layouts of `c83af10`
   that a build sets the reorder rows to match `LANES` other than the top
   level's own derivation. An empty first sample from random flop values is
   fixed by the same gate as S1-1 but is not covered by a bench run.
-- Three mutants survive the bench (runs B8 and B9), each explained in
+- Four mutants survive the bench (runs B8 to B10). Three are explained in
   `runs/releases.md` (What was open at release 1.1): the packer's clock gate
   held open after reset (power only), ingest's `string_pending` reset to 1
   (no port can see it), and the builder's clear-state branch applied in
   every state (it only delays the next build's start by up to 255 cycles,
-  which no run measures).
+  which no run measures). The fourth makes lane 0's run measure read the
+  arrival of another context's front beat; it matters only for a header
+  slot that starts in a front beat not yet arrived, which the bench's sets
+  never reach, and otherwise shortens a few passes (`runs/b10_run_pass.rst`).
 
 ## Using it
 
