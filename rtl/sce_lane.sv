@@ -324,7 +324,7 @@ module sce_lane #(
   // Read sample string headers: from byte 0 in a header slot, and after a token that ends its string
   // where the window reaches past that end (the span). Both pass every empty string in reach and the
   // header after them, so that headers seldom take a slot and hold back the counting order. A header
-  // slot whose run of empty strings reaches past the window passes the whole run measured in stage D.
+  // slot whose run of empty strings reaches past the window passes the whole run measured in stage A.
   logic [3:0]  b_header_start;
   logic [8:0]  b_empty_end;
   logic [3:0]  b_header_at;
