@@ -44,7 +44,10 @@ each lane count, fails::
   LANES 2: test build_stagger: error at cycle 64032: build of set run_stagger took 63170 cycles, estimate 55614
   LANES 3: test build_stagger: error at cycle 57468: build of set run_stagger took 56606 cycles, estimate 50100
 
-On the RTL of ``d160bf8`` it passes at every lane count:
+On the RTL of ``d160bf8``, and of ``21ea8f6``, which splits the measure
+over stages D and A after the first placement of the layout found the
+lookup decision 489 ps late, it passes at every lane count with the same
+figures:
 
 ============  ======  =======  =======
 Set           1 lane  2 lanes  3 lanes

@@ -482,7 +482,7 @@ database.
      - --
      - ``r15_eco_repair.rst``
    * - B10 bench, run pass: a header slot passes a run of empty strings a ring beat at a time; ``build_stagger`` fails before it at one, two and three lanes
-     - ``d160bf8``
+     - ``d984609``
      - RTL bench at one, two and three lanes; longest build 73,028 cycles at one lane; mutants pass with survivors 0, 9, 28 and 107
      - --
      - --

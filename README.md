@@ -71,13 +71,13 @@ and power figure that involves a macro is an estimate.
 | Throughput, build | at least 1,900 lookups per kcycle; at most 80,000 cycles | 1,978; 46,043 | the RTL is unchanged | 1,978; 46,043 | the same | 1,981; 46,039 | the same |
 | Sign-off verdict | SIGNOFF PASS | PASS (R12, R13) | FAIL: setup at SS | FAIL: `rebuilt` only (the views were R12's) | FAIL: `clocks` (port skew) and `rebuilt` | **PASS** | FAIL: `goals` (setup, drop) |
 
-On the RTL of `d160bf8` (run B10) the bench's builds take at most 61,016
+On the RTL of `95bfda6` (run B10) the bench's builds take at most 61,016
 cycles at two lanes (two_strings), the workload's build 46,039 with 1,983
 lookups per kcycle, and strings of one segment each leave at 500 per
 kcycle. The longest builds among the bench's samples take 73,028 cycles at
 one lane (run_straddle), 61,016 at two and 61,014 at three (specification,
 Cycle budget). The targets above are those of the layouts of `c83af10`
-(R15 and earlier), whose lanes lack the run pass of `d160bf8`.
+(R15 and earlier), whose lanes lack the run pass of `95bfda6`.
 
 ## What is open
 
@@ -231,7 +231,7 @@ Each retry of the ECO's detailed routing adds about 40 minutes.
 
 ## RTL freeze
 
-The RTL is frozen at `d160bf8`. It reopened from release 1.1's freeze
+The RTL is frozen at `95bfda6`. It reopened from release 1.1's freeze
 (`aa5a6e9`) for seven repairs, each with its bench test (runs B9 and B10,
 `runs/b9_rtl_repairs.rst` and `runs/b10_run_pass.rst`):
 
