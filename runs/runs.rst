@@ -491,3 +491,13 @@ database.
      - --
      - 23,816 um2 synthesised, 53.2% planned
      - ``b10_run_pass.rst``
+   * - R16a layout of the run pass's first RTL (measure in stage D alone); stopped at placement
+     - ``92eb262``
+     - global placement; STA of the lookup decision, placement parasitics, SS at 0.952 ns
+     - -488.8
+     - --
+     - --
+     - --
+     - --
+     - 53.2% planned
+     - ``b10_run_pass.rst``

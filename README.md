@@ -162,6 +162,14 @@ Cycle budget). The targets above are those of the layouts of `c83af10`
   that a build sets the reorder rows to match `LANES` other than the top
   level's own derivation. An empty first sample from random flop values is
   fixed by the same gate as S1-1 but is not covered by a bench run.
+- A context whose next token lies behind a run of empty strings still
+  holds back the counting order while it passes the run, now a ring beat
+  (32 bytes) a turn instead of eight bytes, so runs whose token numbers lie
+  more than four apart are still passed one after another (specification,
+  Cycle budget). Passing them side by side for any placement would need
+  each context to hold as many tokens as a run can let the others make.
+  At one lane the longest build among the bench's samples is 73,028 cycles
+  (run_straddle, run B10).
 - Four mutants survive the bench (runs B8 to B10). Three are explained in
   `runs/releases.md` (What was open at release 1.1): the packer's clock gate
   held open after reset (power only), ingest's `string_pending` reset to 1
