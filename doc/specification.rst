@@ -334,10 +334,10 @@ for the string bytes left, at most 8,191), 112 flops at two lanes, and
 the walk itself about 105 (15 of them flag the empty headers of the eight
 bytes). Each context of a lane adds 27 bits of string
 bytes left (14 for the current item, 13 for the waiting one) and a
-first-of-string bit, each token slot one bit, and the pipeline about 91
-(the header reader's span, string end and run length among them), so a lane
-grows by about 221 flops. No memory is added. The run measure of stage D
-adds about 200 um2 of cells to each lane.
+first-of-string bit, each token slot one bit, and the pipeline about 161
+(the header reader's span and string end, and the run measure's 64 byte
+flags and run length among them), so a lane grows by about 290 flops. No memory is added. The run measure adds about
+136 um2 of cells to each lane.
 
 Units
 -----
@@ -899,7 +899,7 @@ Fixes and area
 ~~~~~~~~~~~~~~
 
 With the die pinned, the floorplan reports the utilization that the
-synthesised area plans (52.1% at 0.952 ns for release 1.1's RTL, 53.2% for
+synthesised area plans (52.1% at 0.952 ns for release 1.1's RTL, 53.0% for
 the present RTL) and stops above 53% unless ``signoff/pending`` lists the
 miss as ``floorplan_utilization``. Release 1.1 ended at 52.8%, which left
 about 100 um2 for fixes; the grade's fixes are those that add no area or

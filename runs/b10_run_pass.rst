@@ -102,9 +102,13 @@ lookups per kcycle (1,978 before); its last string beat enters at 68,847 ns
 instead of 68,872 ns, so the encode window of the power check now ends at
 68,775 ns, 72 cycles before it.
 
-The synthesised area grows by 404 um2 (23,411 to 23,816 um2), about 200
-um2 in each lane for the run measure, and the floorplan plans 53.2% of the
-pinned core against 52% within 1 point. That miss stands in
+With the measure in stage D alone (``d160bf8``) the synthesised area grew
+by 404 um2 (23,411 to 23,816 um2) and the floorplan planned 53.2% of the
+pinned core, over its stop at 53%. With the measure split over stages D
+and A (``21ea8f6``) it grows by 272 um2 (to 23,684 um2), about 136 um2 a
+lane, and the floorplan plans 53.0%. At global placement
+``check_floorplan.tcl`` reads 51.2% placed and 53.1% with the tree's
+planned share, against 52% within 1 point, which stands in
 ``signoff/pending`` as ``floorplan_utilization``.
 
 Mutants

@@ -489,7 +489,7 @@ database.
      - --
      - --
      - --
-     - 23,816 um2 synthesised, 53.2% planned
+     - 23,684 um2 synthesised, 53.0% planned (23,816 and 53.2% at ``d160bf8``)
      - ``b10_run_pass.rst``
    * - R16a layout of the run pass's first RTL (measure in stage D alone); stopped at placement
      - ``92eb262``
