@@ -162,6 +162,10 @@ Cycle budget). The targets above are those of the layouts of `c83af10`
   that a build sets the reorder rows to match `LANES` other than the top
   level's own derivation. An empty first sample from random flop values is
   fixed by the same gate as S1-1 but is not covered by a bench run.
+- At R16's global placement one scan hop is 30.3 um (chain 3 into
+  `u_builder.walk_byte[1]`) against the chains' 30 um; the stitcher's 2-opt
+  pass, which aims at 20 um, left it. It stands in `signoff/pending` as
+  `chains_hops`.
 - A context whose next token lies behind a run of empty strings still
   holds back the counting order while it passes the run, now a ring beat
   (32 bytes) a turn instead of eight bytes, so runs whose token numbers lie
