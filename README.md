@@ -43,8 +43,14 @@ view stages of `a73a77d`. On R15 the 1.0 GHz configuration reads
 1.93%), and the grade SIGNOFF FAIL on two goals: setup +2.35 ps at SS
 against +10 ps, and drop 2.023% on VDD against 2.0%. `views/` holds R15's
 views. R15 is not a `make signoff` from an empty build folder: its stages
-up to routing ran with the flow of `fa7ee07`, and the closing build of the
-present flow is still to come.
+up to routing ran with the flow of `fa7ee07`.
+
+The RTL was then repaired once more: a header slot now passes a run of
+empty strings a ring beat at a time (run B10, freeze `95bfda6`). Its
+layout, run R16 (`runs/r16_run_pass_build.rst`), is the first build of the
+present flow from synthesis on. It has not reached sign-off, so R15's
+figures below are those of the previous RTL, and neither configuration is
+signed off on the present RTL.
 
 ![Layout of the repaired RTL after routing, run R14](runs/r14_route.png)
 
@@ -81,8 +87,9 @@ Cycle budget). The targets above are those of the layouts of `c83af10`
 
 ## What is open
 
-- The repaired RTL is signed off at 1.0 GHz on run R15, but not at the
-  grade, and not from a clean build. Two goals of `signoff/sce_1050.toml`
+- The RTL of `c83af10` is signed off at 1.0 GHz on run R15, but not at
+  the grade, and not from a clean build. The present RTL (`95bfda6`) is
+  not signed off in either configuration. Two goals of `signoff/sce_1050.toml`
   miss on R15 and stand in `signoff/pending`:
   - Setup +2.35 ps at SS against +10 ps. The worst paths run from
     `u_sync_bist_select.q` through the output gating to `m_axis_tuser[0]`,
@@ -105,8 +112,9 @@ Cycle budget). The targets above are those of the layouts of `c83af10`
   tree and routing stages read the constraints again after their
   parasitics, placement feeds the falling-edge scan muxes from
   `scan_en_falling_buffer`, and the ECO moves the clock of short output
-  launch registers. The closing `make signoff` of the present flow, a full
-  build of about 6 h, is next.
+  launch registers. Run R16 builds the present flow on the present RTL;
+  its ECO, final, GDS and view stages and `make signoff` in both
+  configurations are still to run.
 - Two of the project's own checks fail on R15's final database and are
   listed in `signoff/pending`: the utilization is 53.4% of the core
   against 52% within 1 point (the floorplan check plans 52.4%; the tree,
