@@ -43,7 +43,9 @@ Placement           6.1 min   2.4 GB      repair from -228.3 ps (2,518 endpoints
 Tree                37.4 min  2.5 GB      setup -12.3 ps, TNS -244.8; hold +35.2 at SS,
                                           +12.0 at FF; R14 +6.6 and +13.1
 Global route        --        --          overflow 0; setup -64.6 ps before repair
-                                          (R14 -77.5)
+                                          (R14 -77.5), -16.6 ps after
+Routing             2 h 37    41.7 GB     0 violations, 0 antenna nets; extracted
+                                          setup -9.0 ps at SS, hold -2.8 ps at FF
 ==================  ========  ==========  ==============================================
 
 Two of the project's checks miss at global placement and stand in
@@ -52,3 +54,6 @@ tree's share against 52% within 1 point) and ``check_chains.tcl``'s
 longest hop (30.3 um into ``u_builder.walk_byte[1]`` on chain 3, against
 30 um). The continuous integration run of ``b75cee1`` failed on the hop,
 which was not listed then.
+
+The ECO, final, GDS and view stages and the sign-off have not run yet;
+``route.odb`` (R16's routed database) is saved in the build folder.

@@ -503,11 +503,11 @@ database.
      - ``b10_run_pass.rst``
    * - R16 layout of the run pass's RTL with the present flow, ``make gds views`` from an empty build folder; in progress
      - ``95bfda6``
-     - global route (detailed routing running); flow's figures at 0.952 ns
-     - -64.6 before the routing stage's repair (tree -12.3)
-     - -15,120.0
-     - FF +12.0 at the tree
+     - routing; flow's figures at 0.952 ns, extracted
+     - -9.0
+     - -16.1
+     - FF -2.8, SS +30.4
      - 0
-     - --
+     - 0
      - 53.1% with the tree's share (own script)
      - ``r16_run_pass_build.rst``
