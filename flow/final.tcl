@@ -36,6 +36,11 @@ lassign [vt_swap_setup $vt_target_ps 8] passes to_l to_sl wns_before wns_after
 set vt_line [format "threshold swaps: %d pass(es), %d cells R to L, %d cells L to SL; SS setup WNS %.1f ps before, %.1f ps after (target %.1f ps)" \
   $passes $to_l $to_sl $wns_before $wns_after $vt_target_ps]
 puts "final: $vt_line"
+# Internal power of SL cells with setup slack to spare (vt_swap.tcl), keeping the SS setup WNS
+lassign [vt_recover_power 50 [sta::worst_slack -scene SS -max]] recovered swapped_back wns_before wns_after
+set recover_line [format "power swaps: %d cells SL to L with more than 50 ps of setup slack, %d swapped back; SS setup WNS %.1f ps before, %.1f ps after" \
+  $recovered $swapped_back $wns_before $wns_after]
+puts "final: $recover_line"
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
@@ -68,6 +73,7 @@ set report $reports/final_timing.txt
 file delete $report
 set file [open $report w]
 puts $file $vt_line
+puts $file $recover_line
 close $file
 foreach corner {SS FF} {
   set line [format "%s setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
