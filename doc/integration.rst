@@ -68,16 +68,16 @@ Clocks and resets
   pulses ``clk`` or ``tck`` in a capture cycle, never both.
 
 Clock insertion delay and skew, as seen from the pins of the routed block
-(run R15, whose views are delivered, SS, late arrivals with the
+(run R16, whose views are delivered, SS, late arrivals with the
 constraints' derates, from ``scripts/check_clock.tcl`` on the final database
 and its SPEF):
 
 =====================  ======  ==========  ==========  ==========
 Sinks                  Count   Earliest    Mean        Latest
 =====================  ======  ==========  ==========  ==========
-``clk``, all           17,151  366.3 ps    398.0 ps    466.8 ps
-``clk``, SRAM pins     10      380.1 ps    423.0 ps    459.6 ps
-``tck``, all           63      125.2 ps    171.9 ps    393.4 ps
+``clk``, all           17,318  345.7 ps    394.2 ps    468.3 ps
+``clk``, SRAM pins     10      378.7 ps    423.7 ps    468.3 ps
+``tck``, all           64      140.9 ps    177.7 ps    414.7 ps
 =====================  ======  ==========  ==========  ==========
 
 The port budgets below count from the clock arrival at a register of the
@@ -86,15 +86,18 @@ block that lies nearest the mean arrival of its clock (the constraints'
 model sees the tree's latency in the model's arcs and must not add it
 again. The latest ``tck`` sinks are the seven flops on its falling edge,
 clocked later on purpose (specification, Test). In flat timing the block's
-hold margin is what its own sign-off leaves: in run R15's sign-off
-+6.5 ps at FF and +22.0 ps at SS, the same in every mode, against the 5 ps
+hold margin is what its own sign-off leaves: in run R16's sign-off
++11.7 ps at FF and +36.5 ps at SS, the same in every mode, against the 5 ps
 that the sign-off holds and that flat timing at the chip level takes.
 
 Reset order and minimum lengths:
 
 * ``rst_n`` is synchronised inside the block. Hold it low for at least four
   ``clk`` cycles. ``s_axis_tready`` rises 258 to 300 cycles after its release,
-  once the memory clear has ended.
+  once the memory clear has ended. The stream outputs follow the reset from
+  the third ``clk`` edge with ``rst_n`` low; before that, at power-up, the
+  registers behind ``m_axis_tvalid`` hold whatever value they came up with, so
+  the receiver ignores the stream while ``rst_n`` is low.
 * ``trst_n`` must be low at power-up, for at least 10 ns; it needs no clock.
   Hold ``tms`` at 1 for at least one ``tck`` rising edge on each side of its
   release, so that the TAP stays in Test-Logic-Reset.
@@ -146,7 +149,7 @@ Test
 * Scan: sixteen chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with
   ``scan_en`` high. Every flop of the block is on a chain. ``trst_n`` is
   held at 1 during scan shift and capture. The chain order is delivered as a
-  hand-off file. Each chain holds 1,066 or 1,067 flops in run R15 (143
+  hand-off file. Each chain holds 1,077 or 1,078 flops in run R16 (139
   lockup latches in all), and the data
   inverts at every flop (the scan flops shift from ``QN``) but not at the
   lockup latches. The TAP flops that load on the falling edge of ``tck``
@@ -168,9 +171,9 @@ Test
   shift out 21 bits until bit 0 (done) reads 1; bits 10:1 give pass and bits
   20:11 fail, one a macro. Then shift ``00`` into MBIST_CTRL: the engine
   leaves reset and clears its memories before it accepts a packet. The
-  netlist simulation of this sequence on the final netlist of run R15 took
+  netlist simulation of this sequence on the final netlist of run R16 took
   2,860 ``clk`` cycles from run to done, and 3,340 from the select to done
-  (``runs/r15_eco_repair.rst``).
+  (``runs/r16_run_pass_build.rst``).
 
 Power, bumps and the drop budget
 --------------------------------

@@ -931,7 +931,14 @@ mode, and hold at least +5 ps at SS and FF. Power at 1.05 GHz in its
 encode window is held to a Liberty part of 57.2 mW, 1.10 times release
 1.1's, which with the 34.65 mW macro charge is the goal of ``power_mw`` at
 most 91.8 mW; run M1 reads 89.19 mW before the grade's repair, whose
-threshold swaps add leakage. The drop goal stays 2.0% on each rail.
+threshold swaps add leakage. After its setup swaps, the final stage moves
+every data-path cell in SLVT whose output keeps more than 50 ps of setup
+slack at SS back to LVT, and moves back to SLVT those on any path that then
+falls below the worst slack before the move: an SLVT cell takes about twice
+the internal energy of its LVT twin in the TT Liberty, for the same pins and
+footprint, so the move needs no routing. The clock network, registers,
+latches and clock gates are left as they are. The drop goal stays 2.0% on
+each rail.
 
 Clocks, modes and resets
 ------------------------

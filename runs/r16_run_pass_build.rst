@@ -55,5 +55,124 @@ longest hop (30.3 um into ``u_builder.walk_byte[1]`` on chain 3, against
 30 um). The continuous integration run of ``b75cee1`` failed on the hop,
 which was not listed then.
 
-The ECO, final, GDS and view stages and the sign-off have not run yet;
-``route.odb`` (R16's routed database) is saved in the build folder.
+ECO and final stage
+-------------------
+
+The ECO stage ran from R16's saved ``route.odb`` with the flow of
+``45855a6`` (no flow file changed since ``95bfda6``), as the first part of a
+``make signoff``; a first attempt at it had been stopped with the session.
+It took 1 h 03 min and 40.3 GB, and routed in its first attempt::
+
+  eco: routed, extracted SS setup WNS -9.0 ps, TNS -16.1 ps; hold WNS 30.4 ps, TNS 0.0 ps
+  eco: routed, extracted FF setup WNS 151.6 ps, TNS 0.0 ps; hold WNS -2.8 ps, TNS -7.6 ps
+  eco: output launch registers clocked one tree level earlier 1
+  eco: cells added or resized to another footprint 854
+  eco: nets rerouted 1692
+  eco: pins without access point from earlier attempts and runs 55, their cells' nets unrouted 268
+  eco: detailed route violations 0
+  eco: antenna net violations 0
+  eco: eco, extracted SS setup WNS 6.0 ps, TNS 0.0 ps; hold WNS 36.5 ps, TNS 0.0 ps
+  eco: eco, extracted FF setup WNS 156.5 ps, TNS 0.0 ps; hold WNS 11.7 ps, TNS 0.0 ps
+
+The final stage's threshold swaps found 3 cells to move (R to L) and left
+the SS setup WNS at 6.0 ps against their target of 15 ps: the worst paths
+run from the ``m_axis_tready`` port into the packer's skid registers
+through cells that are already SL.
+
+First sign-off
+--------------
+
+``make signoff`` at ``45855a6`` went on to both configurations side by side
+(seven jobs each, ``--record``). Both read SIGNOFF FAIL:
+
+==============================  =============================  =============================
+Check                           1.0 GHz (``sce.toml``)         1.05 GHz (``sce_1050.toml``)
+==============================  =============================  =============================
+``rebuilt``                     fail: ``views/`` held R15's    the same
+``gatesim``                     fail: 12 of 24, every test of  the same
+                                the synthesised netlist at
+                                random start values seed 2
+Setup at SS                     +54.6 ps                       **+6.64 ps** (goal +10)
+Hold                            +11.7 ps                       +11.7 ps
+``power_mw``                    **87.455** (at most 87.4)      91.776 (at most 91.8)
+Static drop, VDD and VSS        1.534%, 1.495%                 1.610%, 1.570%
+Port registers from the mean    48.975 ps at SS (limit 50)     **48.975 ps** (limit 47.6; 61
+                                                               of 1,155 registers over)
+Register clock slew at TT       37.4 ps                        37.4 ps
+==============================  =============================  =============================
+
+Every other check passed in both, ``drc``, ``lvs``, ``equiv``,
+``crossings``, ``mutants`` and ``electrical`` among them. The drop's hot
+spot of R15 is gone: both rails peak at ``macro_repeater_46`` (92.7, 159.0
+um), 10.7 mV at 1.0 GHz.
+
+The gate-level failures come from the bench, not the netlist. Each test
+failed at ``clk`` cycle 1 on an output beat ("CODE segment header 0x13 has
+bits 6:4 set"): with random start values the registers behind
+``m_axis_tvalid`` hold 1 until the synchronous reset reaches them at the
+third edge with ``rst_n`` low, which the interface page allows (Resets),
+and the bench decoded that beat. R16's final netlist and the other seeds
+happened to start with ``m_axis_tvalid`` low. The bench now takes output
+beats from the edge at which it first requires ``m_axis_tvalid`` low in
+reset (``9671e6b``); rebuilt on the same synthesised netlist, ``workload``,
+``tap_idle`` and ``backpressure`` (seed 4) pass at seed 2, where the
+signed-off binary fails.
+
+The project's scripts on this final database: ``shift_sim.sh``,
+``mbist_netlist.sh`` (2,860 ``clk`` cycles from run to done, 3,340 from
+the select) and ``four_state.sh`` passed; ``check_chains.tcl`` passed but
+for the listed hop (30.3 um); ``check_targets.tcl`` read 54.0% utilization;
+``check_clock.tcl`` at SS read ``clk`` from 345.7 to 468.3 ps (122.5 ps
+over all sinks, 104.7 ps over the flops) and found the lockup latches'
+row met (73.1 ps), and at TT every SRAM clock pin within 21.8 ps.
+
+Power swaps
+-----------
+
+The cell power in the sign-off's instance table is 54.46 mW of the 87.455
+(the rest is the macro charge): 39.33 mW internal, 13.66 mW switching and
+1.46 mW leakage. The SL cells (44,547 logic and 1,587 buffers) take
+0.94 mW of internal power, and in the TT Liberty an SL cell takes about
+twice the internal energy of its L twin (INVx1, NAND2xp5, NOR2xp33, AO22x1
+and BUFx2 compared); leakage is too small to matter. The final stage now
+moves SL data cells whose output keeps more than 50 ps of SS setup slack
+to L (``9671e6b``, ``flow/vt_swap.tcl``)::
+
+  final: power swaps: 4729 cells SL to L with more than 50 ps of setup slack, 71 swapped back; SS setup WNS 6.0 ps before, 5.9 ps after
+
+Max slew and capacitance in the final report are unchanged, and FF hold
+stays +11.7 ps. ``power_breakdown.tcl`` on the 1.0 GHz workload activity
+read 86.657 mW against 86.875 mW before the swaps. The GDS and views were
+written again and the views committed (``725f7ce``).
+
+Second sign-off
+---------------
+
+``make signoff`` at ``725f7ce`` found every stage up to the views current
+and ran both configurations side by side (seven jobs each, ``--record``,
+81 min):
+
+==============================  =============================  =============================
+Check                           1.0 GHz (``sce.toml``)         1.05 GHz (``sce_1050.toml``)
+==============================  =============================  =============================
+Verdict                         **SIGNOFF PASS** (29 passed)   SIGNOFF OPEN (27 passed; open:
+                                                               ``clocks``, ``goals``)
+Setup at SS                     +54.3 ps                       **+6.35 ps** (goal +10)
+Hold                            +11.7 ps at FF, +36.5 at SS    the same
+``power_mw``                    87.235 (at most 87.4)          91.547 (at most 91.8)
+Static drop, VDD and VSS        1.532%, 1.494%                 1.608%, 1.569%
+Port registers from the mean    48.975 ps at SS (limit 50)     **48.975 ps** (limit 47.6; 61
+                                                               of 1,155 registers over)
+Register clock slew at TT       37.4 ps                        37.4 ps
+==============================  =============================  =============================
+
+``gatesim`` and ``rebuilt`` pass in both. The grade's two misses stand in
+``signoff/pending``. Its worst setup paths run from the ``m_axis_tready``
+port (500 ps budget after the port registers' mean clock) through the
+packer's skid-select fanout, eleven SL buffers, into
+``u_packer.skid_data``.
+
+.. image:: r16_route.png
+
+The layout after routing (``build/sce/route.png``, scaled by
+``scripts/small_picture.py``).

@@ -501,13 +501,23 @@ database.
      - --
      - 53.2% planned
      - ``b10_run_pass.rst``
-   * - R16 layout of the run pass's RTL with the present flow, ``make gds views`` from an empty build folder; in progress
+   * - R16 layout of the run pass's RTL with the present flow, ``make gds views`` from an empty build folder, then ``make signoff``; first sign-off FAIL in both (``gatesim`` on a bench defect, ``rebuilt``; 87.455 mW at 1.0 GHz; the grade's setup and port skew)
      - ``95bfda6``
-     - routing; flow's figures at 0.952 ns, extracted
-     - -9.0
-     - -16.1
-     - FF -2.8, SS +30.4
+     - sign-off at ``45855a6`` with ``--record``; figures of the grade's run at 0.952 ns
+     - +6.64 (+54.6 at 1.0 ns)
+     - 0.0
+     - FF +11.7
      - 0
      - 0
-     - 53.1% with the tree's share (own script)
+     - 54.0% (own script)
+     - ``r16_run_pass_build.rst``
+   * - R16 with the final stage's power swaps (SL data cells with 50 ps of slack to L); 1.0 GHz SIGNOFF PASS, the grade OPEN on setup and port skew
+     - ``9671e6b``
+     - sign-off at ``725f7ce`` with ``--record``; figures of the grade's run at 0.952 ns
+     - +6.35 (+54.3 at 1.0 ns)
+     - 0.0
+     - FF +11.7, SS +36.5
+     - 0
+     - 0
+     - 54.0% (own script)
      - ``r16_run_pass_build.rst``

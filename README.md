@@ -29,101 +29,94 @@ FF, 89.63 mW and drop 1.796%, with the port registers 47.86 ps from their
 mean at SS against 47.6 ps (nine of ingest's 1,155). Both verdicts were
 SIGNOFF FAIL.
 
-The RTL has since been repaired in six places (section RTL freeze, run B9):
-the table build, the packer's port order, an empty last beat after 8,192
-bytes, the TAP's `tdo` and update edges, and the MBIST status at `rst_n`.
-The repaired RTL needs a new layout. Run R14 (`runs/r14_repair_build.rst`,
-pictured below after routing) laid it out; its sign-off failed
-`electrical` in both configurations (the `scan_en` port met the
-falling-edge scan muxes with no buffer) and the hold goal (+1.0 ps), and
-the grade's setup and drop goals. Run R15 (`runs/r15_eco_repair.rst`)
-keeps R14's database up to routing and runs the mended ECO, final, GDS and
-view stages of `a73a77d`. On R15 the 1.0 GHz configuration reads
-**SIGNOFF PASS** (setup +50.4 ps, hold +6.5 ps at FF, 85.83 mW, drop
-1.93%), and the grade SIGNOFF FAIL on two goals: setup +2.35 ps at SS
-against +10 ps, and drop 2.023% on VDD against 2.0%. `views/` holds R15's
-views. R15 is not a `make signoff` from an empty build folder: its stages
-up to routing ran with the flow of `fa7ee07`.
+The RTL has since been repaired (section RTL freeze, runs B9 and B10): the
+table build, the packer's port order, an empty last beat after 8,192 bytes,
+the TAP's `tdo` and update edges, the MBIST status at `rst_n`, and a header
+slot that passes a run of empty strings a ring beat at a time. Run R16
+(`runs/r16_run_pass_build.rst`) lays out the present RTL (freeze `95bfda6`)
+with the present flow from synthesis on, and its final stage moves SLVT
+data cells with setup slack to spare to LVT. On R16, at commit `725f7ce`
+with `make signoff`, **the 1.0 GHz configuration reads SIGNOFF PASS**
+(setup +54.3 ps at SS, hold +11.7 ps at FF, 87.235 mW against 87.4, drop
+1.532%), and the grade reads SIGNOFF OPEN: every check passes but setup
++6.35 ps at SS against the goal of +10 ps and the port registers 48.975 ps
+from their mean at SS against 47.6 ps, both listed in `signoff/pending`.
+`views/` holds R16's views.
 
-The RTL was then repaired once more: a header slot now passes a run of
-empty strings a ring beat at a time (run B10, freeze `95bfda6`). Its
-layout, run R16 (`runs/r16_run_pass_build.rst`), is the first build of the
-present flow from synthesis on. It has not reached sign-off, so R15's
-figures below are those of the previous RTL, and neither configuration is
-signed off on the present RTL.
+R16's stages ran over three sessions from the saved databases of its build
+folder (synthesis to routing with `make gds views`, the ECO and final
+stages and the sign-off with `make signoff`), so it is not one `make
+signoff` from an empty build folder.
 
-![Layout of the repaired RTL after routing, run R14](runs/r14_route.png)
+![Layout of the present RTL after routing, run R16](runs/r16_route.png)
 
 ## Targets of release 1.2
 
 Bars are the specification's limits and the project's goals in
 `signoff/sce.toml` and `signoff/sce_1050.toml`. Release 1.1 (R12) is the
-signed-off database at 1.0 ns; M1 is the same database at 0.952 ns; G3 is
-the grade build of release 1.1's RTL, and R15 the layout of the repaired
-RTL, each signed off in both configurations (figures of the sign-off runs,
-but for the SRAM clock pins and the utilization, which are the project's
-own scripts'). The SRAM views are typical-only fakeram models, so every timing
-and power figure that involves a macro is an estimate.
+signed-off database at 1.0 ns; R15 is the layout of the repaired RTL of
+`c83af10`, and R16 that of the present RTL (`95bfda6`), each signed off in
+both configurations (figures of the sign-off runs, but for the SRAM clock
+pins and the utilization, which are the project's own scripts'). The grade
+builds of release 1.1's RTL (G3) and the timing of R12 at 0.952 ns (M1) are
+in their run records. The SRAM views are typical-only fakeram models, so
+every timing and power figure that involves a macro is an estimate.
 
-| Target | Bar | Release 1.1 at 1.0 ns (R12) | R12 at 0.952 ns (M1) | Grade build at 1.0 ns (G3) | Grade build at 0.952 ns (G3) | Repaired RTL at 1.0 ns (R15) | Repaired RTL at 0.952 ns (R15) |
-|---|---|---|---|---|---|---|---|
-| Setup at SS, func and mbist, 5% OCV, 30 ps uncertainty | at least +10 ps | +21.9 ps | -26.1 ps (357 endpoints) | +66.7 ps | +18.7 ps | +50.4 ps | **+2.35 ps, under** |
-| Hold at SS and FF, every mode | at least +5 ps | +10.4 ps at FF | +10.4 ps at FF | +12.2 ps at FF | +12.2 ps at FF | +6.5 ps at FF | +6.5 ps at FF |
-| `power_mw` in the encode window, TT | at most 87.4 (1.0 GHz); at most 91.8 (1.05 GHz, Liberty part 57.2 mW) | 84.99 (Liberty 51.99) | 89.19 (Liberty 54.54) | 85.41 (Liberty 52.41) | 89.63 (Liberty 54.98) | 85.83 (Liberty 52.25) | 90.07 (Liberty 54.81) |
-| Static drop, VDD and VSS | at most 2.0% | 1.423%, 1.473% | 1.493%, 1.547% | 1.711%, 1.488% | 1.796%, 1.563% | 1.927%, 1.401% | **2.023%, over**, 1.47% |
-| Register clock slew at TT; port registers from the mean, every corner | 60 ps; 50 ps (1.0 GHz), 47.6 ps (1.05 GHz) | 54.8 ps; 39.8 ps | 54.8 ps; 39.8 ps | 45.8 ps; 47.86 ps at SS | 45.8 ps; **47.86 ps at SS, over** (35.4 at TT, 28.6 at FF) | 57.9 ps; 34.9 ps at SS | 57.9 ps; 34.9 ps at SS |
-| SRAM and SRAM-gate clock pins at TT (own script) | at most 60 ps | 19.8 to 165.1 ps (four gates over) | the same | 8.5 to 21.7 ps (20 pins) | the same | 8.5 to 21.5 ps (20 pins) | the same |
-| Outline | die 52,488 um2, utilization at most 53%, pins on their release 1.1 edges, M7 reservation unchanged | 52,488 um2, 52.8% | -- | 52,488 um2, **53.1%, over** (own script) | the same | 52,488 um2, **53.4%, over** (own script) | the same |
-| Throughput, build | at least 1,900 lookups per kcycle; at most 80,000 cycles | 1,978; 46,043 | the RTL is unchanged | 1,978; 46,043 | the same | 1,981; 46,039 | the same |
-| Sign-off verdict | SIGNOFF PASS | PASS (R12, R13) | FAIL: setup at SS | FAIL: `rebuilt` only (the views were R12's) | FAIL: `clocks` (port skew) and `rebuilt` | **PASS** | FAIL: `goals` (setup, drop) |
+| Target | Bar | Release 1.1 at 1.0 ns (R12) | Repaired RTL at 1.0 ns (R15) | Repaired RTL at 0.952 ns (R15) | Present RTL at 1.0 ns (R16) | Present RTL at 0.952 ns (R16) |
+|---|---|---|---|---|---|---|
+| Setup at SS, func and mbist, 5% OCV, 30 ps uncertainty | at least +10 ps | +21.9 ps | +50.4 ps | **+2.35 ps, under** | +54.3 ps | **+6.35 ps, under** |
+| Hold at SS and FF, every mode | at least +5 ps | +10.4 ps at FF | +6.5 ps at FF | +6.5 ps at FF | +11.7 ps at FF | +11.7 ps at FF |
+| `power_mw` in the encode window, TT | at most 87.4 (1.0 GHz); at most 91.8 (1.05 GHz, Liberty part 57.2 mW) | 84.99 (Liberty 51.99) | 85.83 (Liberty 52.25) | 90.07 (Liberty 54.81) | 87.235 | 91.547 |
+| Static drop, VDD and VSS | at most 2.0% | 1.423%, 1.473% | 1.927%, 1.401% | **2.023%, over**, 1.47% | 1.532%, 1.494% | 1.608%, 1.569% |
+| Register clock slew at TT; port registers from the mean, every corner | 60 ps; 50 ps (1.0 GHz), 47.6 ps (1.05 GHz) | 54.8 ps; 39.8 ps | 57.9 ps; 34.9 ps at SS | 57.9 ps; 34.9 ps at SS | 37.4 ps; 48.975 ps at SS | 37.4 ps; **48.975 ps at SS, over** (61 of 1,155 registers; 37.6 at TT, 31.5 at FF) |
+| SRAM and SRAM-gate clock pins at TT (own script) | at most 60 ps | 19.8 to 165.1 ps (four gates over) | 8.5 to 21.5 ps (20 pins) | the same | 8.5 to 21.8 ps (20 pins) | the same |
+| Outline | die 52,488 um2, utilization at most 53%, pins on their release 1.1 edges, M7 reservation unchanged | 52,488 um2, 52.8% | 52,488 um2, **53.4%, over** (own script) | the same | 52,488 um2, **54.0%, over** (own script) | the same |
+| Throughput, build | at least 1,900 lookups per kcycle; at most 80,000 cycles | 1,978; 46,043 | 1,981; 46,039 | the same | 1,983; 46,039 | the same |
+| Sign-off verdict | SIGNOFF PASS | PASS (R12, R13) | **PASS** | FAIL: `goals` (setup, drop) | **PASS** | OPEN: `goals` (setup), `clocks` (port skew) |
 
-On the RTL of `95bfda6` (run B10) the bench's builds take at most 61,016
-cycles at two lanes (two_strings), the workload's build 46,039 with 1,983
-lookups per kcycle, and strings of one segment each leave at 500 per
-kcycle. The longest builds among the bench's samples take 73,028 cycles at
-one lane (run_straddle), 61,016 at two and 61,014 at three (specification,
-Cycle budget). The targets above are those of the layouts of `c83af10`
-(R15 and earlier), whose lanes lack the run pass of `95bfda6`.
+On the present RTL (run B10 and R16's sign-off) the bench's builds take at
+most 61,016 cycles at two lanes (two_strings), the workload's build 46,039
+with 1,983 lookups per kcycle, and strings of one segment each leave at 500
+per kcycle. The longest builds among the bench's samples take 73,028 cycles
+at one lane (run_straddle), 61,016 at two and 61,014 at three
+(specification, Cycle budget).
 
 ## What is open
 
-- The RTL of `c83af10` is signed off at 1.0 GHz on run R15, but not at
-  the grade, and not from a clean build. The present RTL (`95bfda6`) is
-  not signed off in either configuration. Two goals of `signoff/sce_1050.toml`
-  miss on R15 and stand in `signoff/pending`:
-  - Setup +2.35 ps at SS against +10 ps. The worst paths run from
-    `u_sync_bist_select.q` through the output gating to `m_axis_tuser[0]`,
-    `m_axis_tvalid` and `m_axis_tlast`: 393 ps of logic that the ECO's
-    repair left as it was, launched by a register clocked 32 ps after the
-    port budgets' reference. The ECO stage now clocks such a register one
-    tree level earlier (`output_launch_skew`, `6037a59`). Trial E1 ran
-    that ECO and the final stage on R14's routed database: 0 routing
-    violations, +21.4 ps at SS and +6.6 ps of hold at FF by the flow's
-    figures (`runs/r15_eco_repair.rst`). No sign-off was run on E1.
-  - Static drop 2.023% on VDD at 1.05 GHz against 2.0% (1.927% at
-    1.0 GHz). The peak is local: two `BUFx12` clock buffers of lane 0's
-    tree stand at the west end of a rail segment beside lane 0's hash-table
-    macro, 4.5 um of M1 and M2 rail from the nearest via to the M5 straps;
-    more than 5 um from there the map reads at most 1.54%. No flow change
-    is chosen for it yet (a via to the straps near each rail end beside a
-    macro, or tree buffers kept off such ends).
-
-  R15's stages up to routing ran with the flow of `fa7ee07`. Since then the
-  tree and routing stages read the constraints again after their
-  parasitics, placement feeds the falling-edge scan muxes from
-  `scan_en_falling_buffer`, and the ECO moves the clock of short output
-  launch registers. Run R16 builds the present flow on the present RTL;
-  its ECO, final, GDS and view stages and `make signoff` in both
-  configurations are still to run.
-- Two of the project's own checks fail on R15's final database and are
-  listed in `signoff/pending`: the utilization is 53.4% of the core
-  against 52% within 1 point (the floorplan check plans 52.4%; the tree,
-  routing and ECO repairs add the rest), and `check_clock.tcl` at SS finds
-  `clk`'s flops spread over 100.5 ps (366.3 ps in lane 1 to 466.8 ps in
-  the builder) against 95.2 ps, while every branch keeps within it.
+- The present RTL is signed off at 1.0 GHz on run R16, but not at the
+  grade. Two goals of `signoff/sce_1050.toml` miss on R16 and stand in
+  `signoff/pending`:
+  - Setup +6.35 ps at SS against +10 ps. The worst paths run from the
+    `m_axis_tready` port, whose 500 ps budget counts from the port
+    registers' mean clock, through the packer's skid-select fanout (eleven
+    buffers, already SLVT) to `u_packer.skid_data`, about 336 ps of logic
+    and wire that neither the ECO's repair nor the threshold swaps
+    shortened.
+  - The port registers stand 48.975 ps from their mean at SS against
+    47.6 ps (61 of ingest's 1,155; `u_ingest.entry_data[0][255]` at
+    416.2 ps against a mean of 367.2 ps). The tree stage moves a unit gate
+    up the tree only while its port registers average more than 35 ps
+    after the mean, and bounds no single register.
+- R16 is not one `make signoff` from an empty build folder: its stages ran
+  over three sessions from the saved databases of the build folder.
+- Two of the project's own checks fail on R16's final database and are
+  listed in `signoff/pending`: the utilization is 54.0% of the core
+  against 52% within 1 point (the floorplan plans 53.0%; the tree, routing
+  and ECO repairs add the rest), and `check_clock.tcl` at SS finds
+  `clk`'s sinks spread over 122.5 ps (345.7 ps in lane 0 to 468.3 ps at
+  the SRAM gate of `u_ingest.u_sample_1`), 104.7 ps over the flops,
+  against 95.2 ps, while every branch keeps within it. At global placement
+  `check_floorplan.tcl` reads 53.1% with the tree's share, also listed.
   `check_clock.tcl` reports `tck`'s groups as passing whatever their
   spread, and `check_targets.tcl` reads the falling-edge branch of `tck`
   10 ns late; neither holds `tck` to a limit.
+- At power-up, until the third `clk` edge with `rst_n` low, the registers
+  behind `m_axis_tvalid` hold their random start values, so the block can
+  offer a beat while in reset (the interface page allows it, and the
+  integration notes tell the receiver to ignore the stream while `rst_n` is
+  low); AXI4-Stream asks for TVALID low throughout reset. The bench takes
+  output beats only from that edge on. R16's first sign-off failed
+  `gatesim` on such a beat, at seed 2 of the synthesised netlist.
 - The TAP flops that load on the falling edge of `tck` sample `scan_en`
   and a chain's `scan_in` half a period after the edge that their 45%
   input delay counts to; placement feeds their scan muxes from a buffer
@@ -138,7 +131,8 @@ Cycle budget). The targets above are those of the layouts of `c83af10`
   the port registers stood 47.86 ps from their mean at SS against 47.6 ps
   (nine of ingest's 1,155, on one leaf buffer at the die's west edge, fed
   from `clock_far_buffer_13` 95 um away; run G3's record). On the repaired
-  RTL's layout they stand 34.9 ps from it (R14, R15).
+  RTL's layout they stood 34.9 ps from it (R14, R15), and on the present
+  RTL's 48.975 ps (R16, above).
 - The ECO's detailed routing stopped with `DRT-1231` (a pin without access
   point) on scan pins of cells that the ECO did not change (R9, R10, R11).
   The cause is found (design review R2-3): the router's repair worker meets
@@ -147,7 +141,7 @@ Cycle budget). The targets above are those of the layouts of `c83af10`
   `flow/eco_access_check.py` lists such pins before the ECO's first
   routing attempt (56 scan-flop pins in run G3) and `flow/eco.sh` unroutes
   their cells' nets; the per-build list `flow/eco_access_pins.txt` is gone.
-  In G3 the ECO routed in its first attempt with 0 violations. The retries on `DRT-1231` stay in `flow/eco.sh`.
+  In G3 and R16 (55 pins) the ECO routed in its first attempt with 0 violations. The retries on `DRT-1231` stay in `flow/eco.sh`.
 - The detailed router does not repeat exactly at a fixed thread count (R12
   against R11, and G3 against G2: -3.6 and -3.2 ps after routing from the
   same inputs; design review R2-5), so a rebuild can give views that differ
@@ -170,8 +164,8 @@ Cycle budget). The targets above are those of the layouts of `c83af10`
   that a build sets the reorder rows to match `LANES` other than the top
   level's own derivation. An empty first sample from random flop values is
   fixed by the same gate as S1-1 but is not covered by a bench run.
-- At R16's global placement one scan hop is 30.3 um (chain 3 into
-  `u_builder.walk_byte[1]`) against the chains' 30 um; the stitcher's 2-opt
+- At R16's global placement and in its final database one scan hop is
+  30.3 um (chain 3 into `u_builder.walk_byte[1]`) against the chains' 30 um; the stitcher's 2-opt
   pass, which aims at 20 um, left it. It stands in `signoff/pending` as
   `chains_hops`.
 - A context whose next token lies behind a run of empty strings still
@@ -227,7 +221,7 @@ database, cover what the sign-off command does not measure:
 | `scripts/drop_map.py` | Draws each sign-off run's static drop of each rail, labelled, with a colour bar in percent of VDD (`reports/drop_map.png`, `reports/drop_map_1050.png`) |
 
 `views/` holds the LEF abstract and the three Liberty models that
-`make views` wrote in run R15, the layout of the repaired RTL; the sign-off
+`make views` wrote in run R16, the layout of the present RTL; the sign-off
 run's `rebuilt` check compares them with the ones it finds in the build
 folder.
 
@@ -246,7 +240,11 @@ The block is flat, so flat timing across a hierarchy does not apply to it.
 | The project's scripts | 30 min | 22 min (run by hand on the same database, see the run record) |
 | Total | 5 h 50 min | 5 h 13 min up to the end of the sign-off runs |
 
-Each retry of the ECO's detailed routing adds about 40 minutes.
+Each retry of the ECO's detailed routing adds about 40 minutes. R16's
+stages took 2.2, 7.0, 27.1 and 6.1 min up to placement, 37.4 min for the
+tree, 2 h 37 min (41.7 GB) for routing, 1 h 03 min (40.3 GB) for the ECO,
+under 15 min for the final, GDS and view stages, and 81 min for the two
+sign-off runs.
 
 
 ## RTL freeze
