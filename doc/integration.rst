@@ -191,12 +191,14 @@ The specification allows 3% static drop per rail at 1.25 times the power of
 the sustained encode workload, which is 2.4% at the workload's power. The
 drop of the bump, package and chip levels adds to the block's own: the
 block's share is its measured figure at the sustained encode workload,
-1.51% on VDD and 1.42% on VSS for release 1.0 (run R8, the encode window
-of the workload run), and the chip levels must stay within the rest. Over
-the whole workload run, two thirds of it the table build, release 1.0 reads
-2.15% on VDD and 1.41% on VSS (run R6); the build phase alone draws
-112.43 mW, 1.16 times the encode power of 97.09 mW. The peak lies
-at the single-count macro in the north-east corner on VDD, about 60 um from the nearest VDD bump, and under lane 0's first-byte table on VSS (``runs/sce_drop_map.png`` shows both rails, VDD above).
+1.53% on VDD and 1.49% on VSS at 1.0 GHz (87.2 mW) and 1.61% and 1.57% at
+the 1.05 GHz grade (91.5 mW), in run R16's sign-off (the encode window of
+the workload run), and the chip levels must stay within the rest. The
+table build draws more: 95.2 mW at 1.0 GHz in R16 (``make power-build``,
+1,000 to 46,500 ns of the workload run), 1.09 times the encode power. The
+peak of both rails lies at ``macro_repeater_46`` (92.7, 159.0 um), near the
+north edge (``runs/r16_drop_map.png`` shows both rails at
+1.0 GHz, VDD above).
 
 Memories
 --------

@@ -176,3 +176,15 @@ packer's skid-select fanout, eleven SL buffers, into
 
 The layout after routing (``build/sce/route.png``, scaled by
 ``scripts/small_picture.py``).
+
+The project's scripts on this final database: ``shift_sim.sh``,
+``mbist_netlist.sh`` (2,860 ``clk`` cycles from run to done, 3,340 from
+the select) and ``four_state.sh`` pass; ``check_chains.tcl`` passes but for
+the listed hop; ``check_targets.tcl`` reads 2.6% SLVT (6.9% before the
+swaps) and 54.0% utilization; ``check_clock.tcl`` reads the same clock
+figures as before the swaps, which leave the clock network alone. The
+build phase at 1.0 GHz (``make power-build``) draws 95.219 mW.
+
+.. image:: r16_drop_map.png
+
+Static drop at 1.0 GHz, VDD above (``scripts/drop_map.py``).
