@@ -43,10 +43,11 @@ with `make signoff`, **the 1.0 GHz configuration reads SIGNOFF PASS**
 from their mean at SS against 47.6 ps, both listed in `signoff/pending`.
 `views/` holds R16's views.
 
-R16's stages ran over three sessions from the saved databases of its build
-folder (synthesis to routing with `make gds views`, the ECO and final
-stages and the sign-off with `make signoff`), so it is not one `make
-signoff` from an empty build folder.
+R16's stages ran in two sessions from the saved databases of its build
+folder (synthesis to routing with `make gds views`; the ECO and later
+stages with `make signoff`, and the final stage once more once the power
+swaps were added), so it is not one `make signoff` from an empty build
+folder.
 
 ![Layout of the present RTL after routing, run R16](runs/r16_route.png)
 
@@ -98,7 +99,7 @@ at one lane (run_straddle), 61,016 at two and 61,014 at three
     up the tree only while its port registers average more than 35 ps
     after the mean, and bounds no single register.
 - R16 is not one `make signoff` from an empty build folder: its stages ran
-  over three sessions from the saved databases of the build folder.
+  in two sessions from the saved databases of the build folder.
 - Two of the project's own checks fail on R16's final database and are
   listed in `signoff/pending`: the utilization is 54.0% of the core
   against 52% within 1 point (the floorplan plans 53.0%; the tree, routing
