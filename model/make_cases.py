@@ -733,19 +733,24 @@ def staggered_runs(lanes, identifier, seed, run_byte):
         sample += bytes(run_byte(address, address - run_start) for address in range(run_start, end))
         if sample[-1] == 0x80:
             sample[-1] = 0x00
-    last_start = bounds[-1][0]
-    string = random_bytes(generator, model.SAMPLE_LIMIT - last_start - 2)
-    sample += model.header(len(string)) + string
-    sample = bytes(sample)
+    return last_string_set(identifier, generator, sample, lanes,
+                           "runs of empty strings at token numbers 0, 5, 10 and so on")
+
+
+def last_string_set(identifier, generator, sample, lanes, note):
+    # Fill the last segment with one string, hold every cut on a segment bound, and send the
+    # sample with one string to encode
+    bounds = segment_bounds(lanes)
+    string = random_bytes(generator, model.SAMPLE_LIMIT - bounds[-1][0] - 2)
+    sample = bytes(sample + model.header(len(string)) + string)
     require(len(sample) == model.SAMPLE_LIMIT, f"sample of {len(sample)} bytes")
     require(model.cuts(sample, lanes) == [(start, 0) for start, _ in bounds], "a cut is not on a header")
-    strings = [b"x"]
 
     def check(engine):
         count = len(model.sample_strings(sample)[0])
-        return f"{count} sample strings, runs of empty strings at token numbers 0, 5, 10 and so on"
+        return f"{count} sample strings, {note}"
 
-    return column_beats(identifier, sample, strings), check
+    return column_beats(identifier, sample, [b"x"]), check
 
 
 RUN_GROUP = b"\x80\x00\x80\x00\x80\x00\x00"
@@ -835,6 +840,38 @@ def run_lengths(lanes):
         return f"{count} sample strings, runs of 1 to 72 bytes between one-byte strings"
 
     return column_beats(0x1E00, sample, strings), check
+
+
+def unit_gaps(lanes):
+    # UNIT_GAPS_SEED picks other random bytes for the same layout (scripts/unit_gaps_sweep.sh)
+    generator = random.Random(int(os.environ.get("UNIT_GAPS_SEED", "1029")))
+
+    # Fill every segment but the last with units of a one-byte string and fifteen bytes of empty
+    # strings, where a one-byte header at an address 7 mod 8 with another after it becomes a
+    # two-byte header across the aligned boundary. Segment k starts with one string, behind a
+    # two-byte header, as long as the units of the segments before it, so that its units stand
+    # at the token numbers after theirs, and ends with a string that fills it. Each unit's slots
+    # without a token (a header beyond the window of the slot before it) are then waited on one
+    # after another. The last segment holds one string.
+    unit_bytes = 17
+    bounds = segment_bounds(lanes)
+    sample = bytearray()
+    units_before = 0
+    for start, end in bounds[:-1]:
+        if units_before:
+            sample += bytes([0x80 | units_before >> 8, units_before & 0xFF]) + random_bytes(generator, units_before)
+        units, rest = divmod(end - len(sample), unit_bytes)
+        if rest == 0:
+            units, rest = units - 1, unit_bytes
+        for _ in range(units):
+            sample += model.header(1) + random_bytes(generator, 1)
+            run_start = len(sample)
+            sample += bytes(0x80 if address % 8 == 7 and address + 1 < run_start + 15 else 0x00
+                            for address in range(run_start, run_start + 15))
+        sample += model.header(rest - 1) + random_bytes(generator, rest - 1)
+        units_before += units
+    return last_string_set(0x1E00, generator, sample, lanes,
+                           "units of a one-byte string and fifteen bytes of empty strings")
 
 
 def one_segment():
@@ -939,6 +976,11 @@ SETS = (
     ("empty_last_beat", empty_last_beat),
 )
 
+# Sets that the bench does not run, written only when named (scripts/unit_gaps_sweep.sh)
+NAMED_SETS = (
+    ("unit_gaps", unit_gaps),
+)
+
 
 # Writer
 
@@ -1002,14 +1044,14 @@ def main():
     parser = argparse.ArgumentParser(description="Write the test vector sets from the reference model.")
     parser.add_argument("--output", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--lanes", type=int, default=2, choices=(1, 2, 3))
-    parser.add_argument("sets", nargs="*", help="names of the sets to write (default: all)")
+    parser.add_argument("sets", nargs="*", help="names of the sets to write (default: every set that the bench runs)")
     arguments = parser.parse_args()
 
     names = arguments.sets or [name for name, _ in SETS]
-    unknown = set(names) - {name for name, _ in SETS}
+    unknown = set(names) - {name for name, _ in SETS + NAMED_SETS}
     if unknown:
         parser.error(f"unknown sets: {', '.join(sorted(unknown))}")
-    for name, make in SETS:
+    for name, make in SETS + NAMED_SETS:
         if name in names:
             write_set(arguments.output, name, make, arguments.lanes)
 

@@ -44,6 +44,10 @@ read -r -a rtl_files <<< "${design[2]}"
 read -r -a bench_files <<< "${design[3]}"
 read -r -a bench_inc <<< "${design[4]}"
 runs=("${design[@]:5}")
+# BENCH_LANES_RUNS, a list of plusargs entries separated by commas, runs those instead
+if [ -n "${BENCH_LANES_RUNS:-}" ]; then
+  IFS=, read -r -a runs <<< "$BENCH_LANES_RUNS"
+fi
 echo "bench_lanes: LANES $lanes, ${#runs[@]} runs into $out"
 
 # Generate the vector sets one at a time, so that a set the model refuses stops only its runs
