@@ -16,6 +16,7 @@ out=$(realpath -m "$2")
 first=$3
 count=$4
 repo=$(cd "$(dirname "$0")/.." && pwd)
+mkdir -p "$(dirname "$out")"
 # At one lane the model cannot make some other sets, so bench_lanes.sh fails there: only the
 # build and the build_headers run count here
 BENCH_LANES_RUNS=+test=build_headers "$repo/scripts/bench_lanes.sh" "$lanes" "$out" > "$out.bench.log" 2>&1 || true
