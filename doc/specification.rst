@@ -227,14 +227,20 @@ headers also passes the empty strings in its window (see Lane). A header
 slot passes a longer run of empty strings whole, up to a ring beat (32
 bytes) at a time, and needs no free token slot. A context spends a slot
 without a token only at the start of a segment, where a string's last token
-ends at the window's end or the next beat has not arrived, and for each
-further beat of a run of empty strings. The builder takes tokens in
+ends at the window's end or the next beat has not arrived, for a header that
+lies beyond the window of the slot before it, and for each further beat of a
+run of empty strings. The slot of a string's last token passes at most the
+empty strings in its own window, and a header slot passes at most eight
+bytes unless a run of more than eight bytes lets it pass the run. The
+builder takes tokens in
 counting order and a context holds four, so the contexts advance together,
 and a context whose next token lies behind a run holds back the others
 while it passes the run. Because such a slot passes header bytes that carry no
-token, a segment of ``S / C`` bytes never takes more than ``S / C`` slots,
-and the count phase stays near that of a sample of one string, about ``S``
-cycles, wherever the headers are.
+token, a segment of ``S / C`` bytes never takes more than ``S / C`` slots.
+At two and three lanes the count phase therefore stays near that of a
+sample of one string, about ``S`` cycles, wherever the headers are. At one
+lane each slot without a token that the counting order waits on adds four
+cycles to it.
 
 In the walk, a header that is an empty string takes the empty strings after
 it along, with one-byte (``0x00``) and two-byte (``0x80 0x00``) headers
@@ -260,16 +266,24 @@ costs add up. At two and three lanes the builder's one token a cycle bounds
 the count phase instead.
 
 A sample with a run of empty strings in every segment but the last, each
-behind ``5 k`` one-byte strings in segment ``k``, and one string filling
-the last segment, has the estimate ``W + 5 (4,000 + K)`` with
-``W = 6 E / 8 + 2 E / 32 + 3 (n + 1 + C) + C`` for the ``E`` bytes ahead
-of the last segment and its ``n`` one-byte strings, and
-``K = 4 L + 4 (C - 1) L / 16`` for segments of ``L = S / C`` bytes, every
-fraction rounded up. That is 73,696 cycles at one lane, 55,614 at two and
-50,100 at three, and the bench holds two such samples to it (run_stagger
-and run_straddle). The longest builds among the bench's samples take 73,028
-cycles at one lane (run_straddle), 61,016 at two and 61,014 at three
-(two_strings), so the limit of 80,000 cycles holds at every lane count.
+behind ``5 k`` one-byte strings in segment ``k``, and one string filling the
+last segment, has the estimate ``W + 5 (4,000 + K)`` with ``W = 6 E / 8 + 2
+E / 32 + 3 (n + 1 + C) + C`` for the ``E`` bytes ahead of the last segment
+and its ``n`` one-byte strings, and ``K = 4 L + 4 (C - 1) L / 16`` for
+segments of ``L = S / C`` bytes, every fraction rounded up. That is 73,696
+cycles at one lane, 55,614 at two and 50,100 at three, and the bench holds
+two such samples to it (run_stagger and run_straddle). The longest builds
+among the bench's samples take 73,028 cycles at one lane (run_straddle),
+61,016 at two and 61,014 at three (two_strings). The longest build known at
+one lane is 79,846 cycles, on the layout of the model's set unit_gaps, which
+the bench does not run: each segment but the last holds units of a one-byte
+string and fifteen bytes of empty strings (a two-byte header across each
+aligned eight bytes inside them), behind one string as long as the units of
+the segments before it, so that the units' slots without a token are waited
+on one after another, and the last segment holds one string. Over seeds 1 to
+40 of its random bytes (``scripts/unit_gaps_sweep.sh``, run B11) it takes
+79,721 to 79,846 cycles at one lane, so the limit of 80,000 cycles holds on
+it by 154 cycles, and at most 59,522 at two lanes and 50,866 at three.
 
 A sample of empty strings in every segment but the last, with one string
 filling the last, has an estimate that follows from the rules alone. For

@@ -521,3 +521,13 @@ database.
      - 0
      - 54.0% (own script)
      - ``r16_run_pass_build.rst``
+   * - B11 unit_gaps: slots without a token for headers beyond the window, waited on one after another at one lane; seeds 1 to 40 of its random bytes with ``scripts/unit_gaps_sweep.sh``
+     - ``9b408e3``
+     - RTL bench at one, two and three lanes; 79,721 to 79,846 cycles at one lane (the longest build known), 59,370 to 59,522 at two, 50,744 to 50,866 at three
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``b11_unit_gaps.rst``

@@ -43,11 +43,10 @@ with `make signoff`, **the 1.0 GHz configuration reads SIGNOFF PASS**
 from their mean at SS against 47.6 ps, both listed in `signoff/pending`.
 `views/` holds R16's views.
 
-R16's stages ran in two sessions from the saved databases of its build
-folder (synthesis to routing with `make gds views`; the ECO and later
-stages with `make signoff`, and the final stage once more once the power
-swaps were added), so it is not one `make signoff` from an empty build
-folder.
+**The design is not signed off yet.** R16 is not one `make signoff` from a
+clean checkout (its later stages resumed from saved databases), the grade
+reads SIGNOFF OPEN on it, and the project's chain-hop, utilization and
+clock-spread checks fail on it (`signoff/pending`).
 
 ![Layout of the present RTL after routing, run R16](runs/r16_route.png)
 
@@ -56,9 +55,10 @@ folder.
 Bars are the specification's limits and the project's goals in
 `signoff/sce.toml` and `signoff/sce_1050.toml`. Release 1.1 (R12) is the
 signed-off database at 1.0 ns; R15 is the layout of the repaired RTL of
-`c83af10`, and R16 that of the present RTL (`95bfda6`), each signed off in
-both configurations (figures of the sign-off runs, but for the SRAM clock
-pins and the utilization, which are the project's own scripts'). The grade
+`c83af10`, and R16 that of the present RTL (`95bfda6`), each put through
+sign-off in both configurations (figures of the sign-off runs, but for the
+SRAM clock pins and the utilization, which are the project's own scripts').
+The grade
 builds of release 1.1's RTL (G3) and the timing of R12 at 0.952 ns (M1) are
 in their run records. The SRAM views are typical-only fakeram models, so
 every timing and power figure that involves a macro is an estimate.
@@ -79,14 +79,20 @@ On the present RTL (run B10 and R16's sign-off) the bench's builds take at
 most 61,016 cycles at two lanes (two_strings), the workload's build 46,039
 with 1,983 lookups per kcycle, and strings of one segment each leave at 500
 per kcycle. The longest builds among the bench's samples take 73,028 cycles
-at one lane (run_straddle), 61,016 at two and 61,014 at three
-(specification, Cycle budget).
+at one lane (run_straddle), 61,016 at two and 61,014 at three. The longest
+build known at one lane is 79,846 cycles, on the layout of the model's set
+unit_gaps, which the bench does not run (seeds 1 to 40 of its random bytes
+with `scripts/unit_gaps_sweep.sh`: 79,721 to 79,846 cycles, run B11), so
+the limit of 80,000 cycles holds on it by 154 cycles (specification, Cycle
+budget).
 
 ## What is open
 
-- The present RTL is signed off at 1.0 GHz on run R16, but not at the
-  grade. Two goals of `signoff/sce_1050.toml` miss on R16 and stand in
-  `signoff/pending`:
+- The design is not signed off. R16 is not one `make signoff` from a clean
+  checkout: its stages ran in two sessions from the saved databases of the
+  build folder. The 1.0 GHz configuration reads SIGNOFF PASS on R16, but
+  the grade reads SIGNOFF OPEN; two goals of `signoff/sce_1050.toml` miss
+  and stand in `signoff/pending`:
   - Setup +6.35 ps at SS against +10 ps. The worst paths run from the
     `m_axis_tready` port, whose 500 ps budget counts from the port
     registers' mean clock, through the packer's skid-select fanout (eleven
@@ -98,8 +104,6 @@ at one lane (run_straddle), 61,016 at two and 61,014 at three
     416.2 ps against a mean of 367.2 ps). The tree stage moves a unit gate
     up the tree only while its port registers average more than 35 ps
     after the mean, and bounds no single register.
-- R16 is not one `make signoff` from an empty build folder: its stages ran
-  in two sessions from the saved databases of the build folder.
 - Two of the project's own checks fail on R16's final database and are
   listed in `signoff/pending`: the utilization is 54.0% of the core
   against 52% within 1 point (the floorplan plans 53.0%; the tree, routing
@@ -116,8 +120,7 @@ at one lane (run_straddle), 61,016 at two and 61,014 at three
   offer a beat while in reset (the interface page allows it, and the
   integration notes tell the receiver to ignore the stream while `rst_n` is
   low); AXI4-Stream asks for TVALID low throughout reset. The bench takes
-  output beats only from that edge on. R16's first sign-off failed
-  `gatesim` on such a beat, at seed 2 of the synthesised netlist.
+  output beats only from that edge on.
 - The TAP flops that load on the falling edge of `tck` sample `scan_en`
   and a chain's `scan_in` half a period after the edge that their 45%
   input delay counts to; placement feeds their scan muxes from a buffer
@@ -173,10 +176,13 @@ at one lane (run_straddle), 61,016 at two and 61,014 at three
   holds back the counting order while it passes the run, now a ring beat
   (32 bytes) a turn instead of eight bytes, so runs whose token numbers lie
   more than four apart are still passed one after another (specification,
-  Cycle budget). Passing them side by side for any placement would need
-  each context to hold as many tokens as a run can let the others make.
-  At one lane the longest build among the bench's samples is 73,028 cycles
-  (run_straddle, run B10).
+  Cycle budget). At one lane a slot without a token for a header beyond the
+  window of the slot before it is waited on the same way, four cycles
+  each. Passing them side by side for any placement would need each
+  context to hold as many tokens as a run can let the others make. The
+  longest build known at one lane is 79,846 cycles (the unit_gaps layout,
+  run B11), 154 cycles inside the limit of 80,000; nothing bounds every
+  placement.
 - Four mutants survive the bench (runs B8 to B10). Three are explained in
   `runs/releases.md` (What was open at release 1.1): the packer's clock gate
   held open after reset (power only), ingest's `string_pending` reset to 1
@@ -205,6 +211,7 @@ The tools are those of this machine: `signoff` (the project's sign-off),
 | `make check-floorplan`, `make check-chains` | Hold the globally placed design to the floorplan, scan and chain targets |
 | `make mode-timing` | Setup slack of each mode on the placed database, and the worst setup and hold slack into and out of the flops on the falling edge of `tck` |
 | `scripts/grade_paths.tcl`, `scripts/grade_paths.py` | Failing endpoints of a mode at a corner by class, and what binds the worst paths (run M1); not part of `make signoff` |
+| `scripts/unit_gaps_sweep.sh LANES OUTDIR FIRST COUNT` | Build cycles of the unit_gaps layout over seeds of its random bytes, on the bench at that lane count (run B11); not part of `make signoff` |
 | `python3 model/make_cases.py` | Writes the bench's vector sets into `tests/cases/` from the reference model |
 
 The project's own scripts, which `make signoff` runs on the final netlist and
