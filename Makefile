@@ -59,7 +59,7 @@ $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/route.odb FORCE
 	$(call input_hash,$(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef flow/eco.sh flow/eco_access_check.py flow/eco.tcl flow/eco_route.tcl flow/route_procs.tcl flow/settings.tcl $(SDC))
 
 $(BUILD_DIR)/final.inputs: $(BUILD_DIR)/eco.odb FORCE
-	$(call input_hash,$(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef flow/final.tcl flow/vt_swap.tcl flow/clock_swap.tcl flow/settings.tcl $(SDC))
+	$(call input_hash,$(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef flow/final.tcl flow/vt_swap.tcl flow/settings.tcl $(SDC))
 
 $(BUILD_DIR)/gds.inputs: $(BUILD_DIR)/final.odb FORCE
 	$(call input_hash,$(BUILD_DIR)/final.def flow/gds.py)

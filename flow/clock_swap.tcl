@@ -2,8 +2,10 @@
 # buffers. The kit's threshold flavours of a buffer share pins and footprint, so a swap moves
 # the clock arrival of every sink below the buffer by a few ps without touching a wire: at SS
 # a BUFx12 takes about 32 ps in L, 8 ps less in SL and 8 ps more in R (run R17's trials).
-# Used by final.tcl after the ECO; the caller has read the SS and FF corners, the SPEF and the
-# functional constraints, with scan_en held at 0.
+# Not part of the build: no stage sources this file. At commit 50314d1 the final stage ran
+# clock_swap_repair after the setup swaps of data cells (run R17, whose sign-off did not finish).
+# The caller has read the SS and FF corners, the SPEF and the functional constraints, with
+# scan_en held at 0.
 #
 # Each trial swaps one buffer, times the design again and keeps the swap only if every
 # measure below holds; otherwise the buffer goes back to its flavour:

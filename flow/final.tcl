@@ -36,21 +36,6 @@ lassign [vt_swap_setup $vt_target_ps 8] passes to_l to_sl wns_before wns_after
 set vt_line [format "threshold swaps: %d pass(es), %d cells R to L, %d cells L to SL; SS setup WNS %.1f ps before, %.1f ps after (target %.1f ps)" \
   $passes $to_l $to_sl $wns_before $wns_after $vt_target_ps]
 puts "final: $vt_line"
-# Clock arrival repair by threshold swaps of clock buffers (clock_swap.tcl): the port registers
-# into 5 ps inside the grade's window of 5% of the period around the mean clock arrival
-# (run R16: 48.975 ps against 47.6 at SS), then setup slack to the same target by useful skew
-# at leaf buffers, each swap kept only where hold keeps 10 ps at FF and SS
-source [file dirname [info script]]/clock_swap.tcl
-set clock_swaps [clock_swap_repair $vt_target_ps 10 [expr {0.05 * $::clk_period - 5}] 100]
-set file [open $reports/clock_swaps.txt w]
-foreach swap $clock_swaps {
-  puts $file [join $swap "\t"]
-}
-close $file
-set clock_line [format "clock buffer swaps: %d kept (%s); SS setup WNS %.1f ps after" [llength $clock_swaps] \
-  [join [lmap swap $clock_swaps {format "%s to %s" [lindex $swap 0] [lindex $swap 2]}] ", "] \
-  [sta::worst_slack -scene SS -max]]
-puts "final: $clock_line"
 # Internal power of SL cells with setup slack to spare (vt_swap.tcl), keeping the SS setup WNS
 lassign [vt_recover_power 50 [sta::worst_slack -scene SS -max]] recovered swapped_back wns_before wns_after
 set recover_line [format "power swaps: %d cells SL to L with more than 50 ps of setup slack, %d swapped back; SS setup WNS %.1f ps before, %.1f ps after" \
@@ -88,7 +73,6 @@ set report $reports/final_timing.txt
 file delete $report
 set file [open $report w]
 puts $file $vt_line
-puts $file $clock_line
 puts $file $recover_line
 close $file
 foreach corner {SS FF} {

@@ -531,3 +531,13 @@ database.
      - --
      - --
      - ``b11_unit_gaps.rst``
+   * - R17 final stage with threshold swaps of clock buffers (``flow/clock_swap.tcl``) on R16's ECO database; ``make signoff`` started, did not finish; the swaps are out of the build
+     - ``50314d1``
+     - final stage, GDS and views; sign-off stopped unfinished (1.0 GHz: every check reported had passed; the grade: ``clocks`` FAIL); flow figures at 0.952 ns
+     - +14.4 (flow, SS)
+     - --
+     - FF +11.0 (flow)
+     - --
+     - --
+     - --
+     - ``r17_clock_swaps.rst``

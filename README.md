@@ -41,7 +41,9 @@ with `make signoff`, **the 1.0 GHz configuration reads SIGNOFF PASS**
 1.532%), and the grade reads SIGNOFF OPEN: every check passes but setup
 +6.35 ps at SS against the goal of +10 ps and the port registers 48.975 ps
 from their mean at SS against 47.6 ps, both listed in `signoff/pending`.
-`views/` holds R16's views.
+`views/` holds R16's views. R16 is the last layout run whose sign-off
+finished; that of R17 (commit `50314d1`, `runs/r17_clock_swaps.rst`) did
+not.
 
 **The design is not signed off yet.** R16 is not one `make signoff` from a
 clean checkout (its later stages resumed from saved databases), the grade
@@ -58,10 +60,10 @@ signed-off database at 1.0 ns; R15 is the layout of the repaired RTL of
 `c83af10`, and R16 that of the present RTL (`95bfda6`), each put through
 sign-off in both configurations (figures of the sign-off runs, but for the
 SRAM clock pins and the utilization, which are the project's own scripts').
-The grade
-builds of release 1.1's RTL (G3) and the timing of R12 at 0.952 ns (M1) are
-in their run records. The SRAM views are typical-only fakeram models, so
-every timing and power figure that involves a macro is an estimate.
+The grade builds of release 1.1's RTL (G3) and the timing of R12 at
+0.952 ns (M1) are in their run records. The SRAM views are typical-only
+fakeram models, so every timing and power figure that involves a macro is
+an estimate.
 
 | Target | Bar | Release 1.1 at 1.0 ns (R12) | Repaired RTL at 1.0 ns (R15) | Repaired RTL at 0.952 ns (R15) | Present RTL at 1.0 ns (R16) | Present RTL at 0.952 ns (R16) |
 |---|---|---|---|---|---|---|
@@ -104,6 +106,11 @@ budget).
     416.2 ps against a mean of 367.2 ps). The tree stage moves a unit gate
     up the tree only while its port registers average more than 35 ps
     after the mean, and bounds no single register.
+  - Threshold swaps of clock buffers in the final stage (run R17,
+    `flow/clock_swap.tcl`) took the flow's own figures to +14.4 ps and
+    40.6 ps on R16's ECO database, but R17's sign-off did not finish and
+    the grade's `clocks` check failed on it for a reason not read; the
+    script is not part of the build.
 - Two of the project's own checks fail on R16's final database and are
   listed in `signoff/pending`: the utilization is 54.0% of the core
   against 52% within 1 point (the floorplan plans 53.0%; the tree, routing
@@ -212,6 +219,7 @@ The tools are those of this machine: `signoff` (the project's sign-off),
 | `make mode-timing` | Setup slack of each mode on the placed database, and the worst setup and hold slack into and out of the flops on the falling edge of `tck` |
 | `scripts/grade_paths.tcl`, `scripts/grade_paths.py` | Failing endpoints of a mode at a corner by class, and what binds the worst paths (run M1); not part of `make signoff` |
 | `scripts/unit_gaps_sweep.sh LANES OUTDIR FIRST COUNT` | Build cycles of the unit_gaps layout over seeds of its random bytes, on the bench at that lane count (run B11); not part of `make signoff` |
+| `flow/clock_swap.tcl` | Threshold swaps of clock buffers on the extracted final database, toward the port window and for setup (run R17); sourced by no stage, so not part of `make signoff` or the continuous integration; the final stage of commit `50314d1` runs it |
 | `python3 model/make_cases.py` | Writes the bench's vector sets into `tests/cases/` from the reference model |
 
 The project's own scripts, which `make signoff` runs on the final netlist and
