@@ -13,29 +13,11 @@ controllers (`signoff/sce_1050.toml`).
 
 **Release 1.1 is commit `c2bf029`**, signed off at 1.0 GHz (runs R12 and R13,
 SIGNOFF PASS; its record and release 1.0's are in `runs/releases.md`).
-**Release 1.2, the 1.05 GHz grade, is not signed off yet.** It keeps release 1.1's RTL, outline and pins, and is built at 0.952 ns
-from synthesis on (specification, the 1.05 GHz grade). Run M1 timed release
-1.1's database at 0.952 ns: -26.1 ps at 357 endpoints, 28 of the 30 worst
-bound by clock skew at a macro (`runs/m1_grade_measure.rst`). The tree stage
-now budgets each macro's clock arrival from the setup slack on both of its
-sides, stands each SRAM gate beside its macro on a chain of its own, and
-moves the sole driver of a failing unit-gate enable beside its gate (run C3,
-`runs/c3_grade_tree.rst`). Run G3, `make signoff` of the grade build from
-an empty build folder at commit `fa04c84` (`runs/g3_grade_build.rst`),
-signs the 1.0 GHz configuration off in every check but `rebuilt` (setup
-+66.7 ps, hold +12.2 ps, 85.41 mW, drop 1.711%), and the grade in every
-check but `rebuilt` and `clocks`: setup +18.7 ps at SS, hold +12.2 ps at
-FF, 89.63 mW and drop 1.796%, with the port registers 47.86 ps from their
-mean at SS against 47.6 ps (nine of ingest's 1,155). Both verdicts were
-SIGNOFF FAIL.
-
-The RTL has since been repaired (section RTL freeze, runs B9 and B10): the
-table build, the packer's port order, an empty last beat after 8,192 bytes,
-the TAP's `tdo` and update edges, the MBIST status at `rst_n`, and a header
-slot that passes a run of empty strings a ring beat at a time. Run R16
-(`runs/r16_run_pass_build.rst`) lays out the present RTL (freeze `95bfda6`)
-with the present flow from synthesis on, and its final stage moves SLVT
-data cells with setup slack to spare to LVT. On R16, at commit `725f7ce`
+**Release 1.2, the 1.05 GHz grade, is not signed off yet.** It keeps
+release 1.1's outline and pins, runs the RTL as repaired since (freeze
+`95bfda6`, section RTL freeze), and is built at 0.952 ns from synthesis on
+(specification, the 1.05 GHz grade). Run R16 (`runs/r16_run_pass_build.rst`)
+lays out the present RTL with the present flow. On R16, at commit `725f7ce`
 with `make signoff`, **the 1.0 GHz configuration reads SIGNOFF PASS**
 (setup +54.3 ps at SS, hold +11.7 ps at FF, 87.235 mW against 87.4, drop
 1.532%), and the grade reads SIGNOFF OPEN: every check passes but setup
@@ -138,12 +120,6 @@ budget).
   commit `a73a77d`) 200.8 ps and 69.2 ps. The tree stage aims the delay at
   `tck_inverter`'s input, about 100 ps ahead of the flops, so the window is
   not shared evenly.
-- Release 1.2 (release 1.1's RTL at the grade) was not signed off: in G3
-  the port registers stood 47.86 ps from their mean at SS against 47.6 ps
-  (nine of ingest's 1,155, on one leaf buffer at the die's west edge, fed
-  from `clock_far_buffer_13` 95 um away; run G3's record). On the repaired
-  RTL's layout they stood 34.9 ps from it (R14, R15), and on the present
-  RTL's 48.975 ps (R16, above).
 - The ECO's detailed routing stopped with `DRT-1231` (a pin without access
   point) on scan pins of cells that the ECO did not change (R9, R10, R11).
   The cause is found (design review R2-3): the router's repair worker meets
