@@ -541,3 +541,13 @@ database.
      - --
      - --
      - ``r17_clock_swaps.rst``
+   * - R18 present flow from an empty build folder in one session (``make eco``, then ``make signoff``); 1.0 GHz FAIL on ``rebuilt`` alone (R16's views committed), the grade also OPEN on setup and port skew
+     - ``09a0bb4``
+     - sign-off in both configurations with ``--record``; figures of the grade's run at 0.952 ns
+     - +5.64 (+53.6 at 1.0 ns)
+     - 0.0
+     - FF +11.7
+     - 0
+     - 0
+     - 15,758 um2 of cells
+     - ``r18_clean_rebuild.rst``

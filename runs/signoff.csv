@@ -29,14 +29,14 @@ sce,core_area_um2,49726
 sce,die_area_um2,52488
 sce,excepted_endpoints,168
 sce,exceptions,26
-sce,hold_slack_ns,0.011737
+sce,hold_slack_ns,0.011735
 sce,max_delays_ns,11
 sce,period_ns,1
-sce,power_mw,87.2346
-sce,setup_slack_ns,0.054346
+sce,power_mw,87.2342
+sce,setup_slack_ns,0.053638
 sce,synth_cells,99429
 sce,timed_endpoints,161288
-sce,wire_length_um,816140
+sce,wire_length_um,816159
 sce_1050,bench_build_cycles,46039
 sce_1050,bench_build_cycles_ab_column,36731
 sce_1050,bench_build_cycles_empty_even,42811
@@ -67,11 +67,11 @@ sce_1050,core_area_um2,49726
 sce_1050,die_area_um2,52488
 sce_1050,excepted_endpoints,168
 sce_1050,exceptions,26
-sce_1050,hold_slack_ns,0.011737
+sce_1050,hold_slack_ns,0.011735
 sce_1050,max_delays_ns,10.952
 sce_1050,period_ns,0.952
-sce_1050,power_mw,91.5471
-sce_1050,setup_slack_ns,0.006346
+sce_1050,power_mw,91.5467
+sce_1050,setup_slack_ns,0.005638
 sce_1050,synth_cells,99429
 sce_1050,timed_endpoints,161288
-sce_1050,wire_length_um,816140
+sce_1050,wire_length_um,816159

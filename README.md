@@ -23,14 +23,21 @@ with `make signoff`, **the 1.0 GHz configuration reads SIGNOFF PASS**
 1.532%), and the grade reads SIGNOFF OPEN: every check passes but setup
 +6.35 ps at SS against the goal of +10 ps and the port registers 48.975 ps
 from their mean at SS against 47.6 ps, both listed in `signoff/pending`.
-`views/` holds R16's views. R16 is the last layout run whose sign-off
-finished; that of R17 (commit `50314d1`, `runs/r17_clock_swaps.rst`) did
-not.
+Run R18 (`runs/r18_clean_rebuild.rst`) built the same flow again from an
+empty build folder in one session, at commit `09a0bb4`: its sign-off reads
+SIGNOFF FAIL in both configurations on `rebuilt` alone, since the views
+committed then were R16's and the router does not repeat exactly; every
+other check of the 1.0 GHz configuration passes (setup +53.6 ps, hold
++11.7 ps, 87.234 mW, drop 1.532%), and the grade is OPEN on the same two
+goals (setup +5.64 ps, port registers 48.953 ps). `views/` holds R18's
+views. The sign-off of R17 (commit `50314d1`, `runs/r17_clock_swaps.rst`)
+did not finish.
 
-**The design is not signed off yet.** R16 is not one `make signoff` from a
-clean checkout (its later stages resumed from saved databases), the grade
-reads SIGNOFF OPEN on it, and the project's chain-hop, utilization and
-clock-spread checks fail on it (`signoff/pending`).
+**The design is not signed off yet.** No `make signoff` from a clean
+checkout has passed: R16's later stages resumed from saved databases, and
+R18, built whole, failed `rebuilt`; the grade reads SIGNOFF OPEN on both,
+and the project's chain-hop, utilization and clock-spread checks fail on
+R16 (`signoff/pending`; they did not finish on R18).
 
 ![Layout of the present RTL after routing, run R16](runs/r16_route.png)
 
@@ -72,27 +79,29 @@ budget).
 
 ## What is open
 
-- The design is not signed off. R16 is not one `make signoff` from a clean
-  checkout: its stages ran in two sessions from the saved databases of the
-  build folder. The 1.0 GHz configuration reads SIGNOFF PASS on R16, but
-  the grade reads SIGNOFF OPEN; two goals of `signoff/sce_1050.toml` miss
-  and stand in `signoff/pending`:
-  - Setup +6.35 ps at SS against +10 ps. The worst paths run from the
+- The design is not signed off. R16's stages ran in two sessions from the
+  saved databases of the build folder; R18 ran every stage in one session
+  but its sign-off failed `rebuilt` against R16's views, and its own
+  scripts did not finish. The 1.0 GHz configuration reads SIGNOFF PASS on
+  R16, but the grade reads SIGNOFF OPEN on R16 and R18; two goals of
+  `signoff/sce_1050.toml` miss and stand in `signoff/pending` with R18's
+  figures:
+  - Setup +5.64 ps at SS against +10 ps (R16 +6.35). The worst paths run from the
     `m_axis_tready` port, whose 500 ps budget counts from the port
     registers' mean clock, through the packer's skid-select fanout (eleven
     buffers, already SLVT) to `u_packer.skid_data`, about 336 ps of logic
     and wire that neither the ECO's repair nor the threshold swaps
     shortened.
-  - The port registers stand 48.975 ps from their mean at SS against
+  - The port registers stand 48.953 ps from their mean at SS against
     47.6 ps (61 of ingest's 1,155; `u_ingest.entry_data[0][255]` at
-    416.2 ps against a mean of 367.2 ps). The tree stage moves a unit gate
+    416.1 ps against a mean of 367.2 ps; R16 48.975 ps). The tree stage moves a unit gate
     up the tree only while its port registers average more than 35 ps
     after the mean, and bounds no single register.
   - Threshold swaps of clock buffers in the final stage (run R17,
     `flow/clock_swap.tcl`) took the flow's own figures to +14.4 ps and
-    40.6 ps on R16's ECO database, but R17's sign-off did not finish and
-    the grade's `clocks` check failed on it for a reason not read; the
-    script is not part of the build.
+    40.6 ps on R16's ECO database (14.6 ps of setup on R18's), but R17's
+    sign-off did not finish and the grade's `clocks` check failed on it
+    for a reason not read; the script is not part of the build.
 - Two of the project's own checks fail on R16's final database and are
   listed in `signoff/pending`: the utilization is 54.0% of the core
   against 52% within 1 point (the floorplan plans 53.0%; the tree, routing
@@ -131,8 +140,11 @@ budget).
   In G3 and R16 (55 pins) the ECO routed in its first attempt with 0 violations. The retries on `DRT-1231` stay in `flow/eco.sh`.
 - The detailed router does not repeat exactly at a fixed thread count (R12
   against R11, and G3 against G2: -3.6 and -3.2 ps after routing from the
-  same inputs; design review R2-5), so a rebuild can give views that differ
-  from the committed ones within the `rebuilt` check's 1%.
+  same inputs; design review R2-5). R18's routing, from inputs equal to
+  R16's, gave Liberty models whose input capacitances on eight
+  `s_axis_tdata` pins differ from R16's by 2 to 4%, over the `rebuilt`
+  check's 1%, so a rebuild of the routing can fail `rebuilt` against the
+  committed views.
 - The detailed router's memory (40.6 GB in R12's routing, 39.5 GB in its
   ECO, at six threads) is not explained, and the target of a route and ECO
   in half the machine is missed (design review R1-3, run D1).
@@ -213,7 +225,7 @@ database, cover what the sign-off command does not measure:
 | `scripts/drop_map.py` | Draws each sign-off run's static drop of each rail, labelled, with a colour bar in percent of VDD (`reports/drop_map.png`, `reports/drop_map_1050.png`) |
 
 `views/` holds the LEF abstract and the three Liberty models that
-`make views` wrote in run R16, the layout of the present RTL; the sign-off
+`make views` wrote in run R18, the layout of the present RTL; the sign-off
 run's `rebuilt` check compares them with the ones it finds in the build
 folder.
 
