@@ -65,10 +65,14 @@ same. R18's views are now in ``views/``, and ``signoff run --only
 rebuilt`` passes on them in both configurations; no full run has been made
 with them committed.
 
-``make signoff`` went on to the project's scripts; the session ended
-before they finished, so they were not read on R18. The runs table's own
-checks (utilization, clock spread, chain hop) keep R16's figures; the chain
-hop is the same at global placement (30.3 um).
+``make signoff`` went on to the project's scripts. The scan shift
+simulation, the MBIST netlist bench and the four-state simulation passed
+on R18's final netlist; ``check_chains.tcl``, ``check_targets.tcl`` and
+``check_clock.tcl`` read the same misses as on R16, listed in
+``signoff/pending``: the longest scan hop 30.3 um, utilization 54.0%, and
+``clk`` spread over 122.5 ps (104.7 ps over the flops). The power
+breakdowns, drop maps and build-phase power had not run when the session
+ended, and were not read.
 
 The threshold swaps of clock buffers (``flow/clock_swap.tcl`` at
 ``50314d1``) ran beside it on a copy of R18's ECO database: 13 swaps kept,

@@ -37,7 +37,7 @@ did not finish.
 checkout has passed: R16's later stages resumed from saved databases, and
 R18, built whole, failed `rebuilt`; the grade reads SIGNOFF OPEN on both,
 and the project's chain-hop, utilization and clock-spread checks fail on
-R16 (`signoff/pending`; they did not finish on R18).
+R16 and R18 (`signoff/pending`).
 
 ![Layout of the present RTL after routing, run R16](runs/r16_route.png)
 
@@ -81,8 +81,7 @@ budget).
 
 - The design is not signed off. R16's stages ran in two sessions from the
   saved databases of the build folder; R18 ran every stage in one session
-  but its sign-off failed `rebuilt` against R16's views, and its own
-  scripts did not finish. The 1.0 GHz configuration reads SIGNOFF PASS on
+  but its sign-off failed `rebuilt` against R16's views. The 1.0 GHz configuration reads SIGNOFF PASS on
   R16, but the grade reads SIGNOFF OPEN on R16 and R18; two goals of
   `signoff/sce_1050.toml` miss and stand in `signoff/pending` with R18's
   figures:
@@ -102,7 +101,7 @@ budget).
     40.6 ps on R16's ECO database (14.6 ps of setup on R18's), but R17's
     sign-off did not finish and the grade's `clocks` check failed on it
     for a reason not read; the script is not part of the build.
-- Two of the project's own checks fail on R16's final database and are
+- Two of the project's own checks fail on R16's and R18's final databases and are
   listed in `signoff/pending`: the utilization is 54.0% of the core
   against 52% within 1 point (the floorplan plans 53.0%; the tree, routing
   and ECO repairs add the rest), and `check_clock.tcl` at SS finds
