@@ -66,7 +66,8 @@ No sign-off of this final stage finished, and the grade's clock check
 failed on it for a reason not read, so the swaps are out of the build:
 ``flow/clock_swap.tcl`` stays in the tree, no stage sources it, and
 ``views/`` holds R16's views again. The final stage of commit ``50314d1``
-runs it. To take it up again, the final stage must run on an ECO database,
-and the grade's ``clocks`` items must be read before the swaps return: the
-flow's port window is measured at SS and FF in func with the SPEF, while
-sign-off also judges the mbist mode and the TT corner.
+runs it. On a copy of R18's ECO database the same thirteen swaps were kept, and
+the grade's ``clocks`` check failed in the same way (32 of 34) on the two
+pending port-skew rows, under which nothing failed any longer
+(``r18_clean_rebuild.rst``); the failure is then that of stale pending
+rows, not of the swaps.

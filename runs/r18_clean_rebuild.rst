@@ -77,5 +77,13 @@ ended, and were not read.
 The threshold swaps of clock buffers (``flow/clock_swap.tcl`` at
 ``50314d1``) ran beside it on a copy of R18's ECO database: 13 swaps kept,
 the same buffers as in R17, and the flow's SS setup WNS 6.1 to 14.6 ps,
-FF hold 11.0 ps. The grade's ``clocks`` and ``slack`` checks on that
-database had not finished when the session ended.
+FF hold 11.0 ps. ``signoff run signoff/sce_1050.toml --only clocks,slack``
+on that database (commit ``50314d1``): ``slack`` passed (setup +14.4 ps at
+SS, hold +11.0 ps at FF), and ``clocks`` read FAIL with 32 of 34 items
+passed, the two failures being the pending rows of
+``port_skew/func/SS/clk`` and ``port_skew/mbist/SS/clk``: nothing fails
+under them, and the command asks for the rows to be removed. This is the
+likely reading of R17's ``clocks`` failure too: the swaps bring the port
+registers within 47.6 ps in sign-off, and the grade's setup goal of
++10 ps is met on that database. No whole sign-off has been run with the
+swaps.

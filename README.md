@@ -98,9 +98,11 @@ budget).
     after the mean, and bounds no single register.
   - Threshold swaps of clock buffers in the final stage (run R17,
     `flow/clock_swap.tcl`) took the flow's own figures to +14.4 ps and
-    40.6 ps on R16's ECO database (14.6 ps of setup on R18's), but R17's
-    sign-off did not finish and the grade's `clocks` check failed on it
-    for a reason not read; the script is not part of the build.
+    40.6 ps on R16's ECO database. On a copy of R18's, `signoff run
+    --only clocks,slack` of the grade read setup +14.4 ps and the port
+    registers within 47.6 ps (its `clocks` failure is the two pending
+    port-skew rows, under which nothing failed); no whole sign-off has run
+    with the swaps, so the script is not part of the build.
 - Two of the project's own checks fail on R16's and R18's final databases and are
   listed in `signoff/pending`: the utilization is 54.0% of the core
   against 52% within 1 point (the floorplan plans 53.0%; the tree, routing
